@@ -57,21 +57,28 @@ $(TOP_DIR)/%: export PAD_DELAY_PS := $(TOP_PAD_DELAY_PS)
 $(TOP_DIR)/%: export PAD_OVERSHOOT_PS := $(TOP_PAD_OVERSHOOT_PS)
 $(TOP_DIR)/%: export CTS_SETUP_MARGIN_PS := $(TOP_CTS_SETUP_MARGIN_PS)
 $(TOP_DIR)/%: export HOLD_MARGIN_PS := $(TOP_HOLD_MARGIN_PS)
-# ECO margins
-# Extracted slews ran up to 15% over the global route's estimates, and the scan inputs' hold at SS
-# came out 5 ps short of the flow's own margin.
-TOP_ECO_SLEW_MARGIN_PCT := 20
-TOP_ECO_HOLD_MARGIN_PS := 15
-# Sign-off's shift mode missed hold on three input ports by up to 6.5 ps at SS and 4.0 ps at FF after
-# an SS-only repair at the margin above.
-TOP_ECO_PORT_HOLD_PS := 20
-# The repair is off, and the stage passes the routed database through. On the run of commit ae39028 the
-# incremental route after it kept 16 violations (M1 and M2 spacing, M6 and M7 rectangles) from the
-# eighth iteration on, and was stopped.
+# ECO margins and settings
+# The session times the shift constraints at SS and FF at once, so its margins stand for the
+# extraction's differences from sign-off's alone. On the run of commit ae39028 the slews on the
+# extracted route matched sign-off's to a picosecond and hold in scan shift at FF to 0.6 ps.
+TOP_ECO_SDC := constraints/txeq.shift.sdc
+TOP_ECO_SLEW_MARGIN_PCT := 5
+TOP_ECO_HOLD_MARGIN_PS := 5
+# Signal nets routed again besides the touched ones: those with a pin on a cell within this many um
+# of a new or resized cell, or all of them but the ports' nets and those with a non-default rule.
+TOP_ECO_CLEAR_UM := all
+# The router's iterations in the ECO's route. The route stage's own run ended clean in its 16th.
+TOP_ECO_ROUTE_ITERATIONS := 20
+# The repair is off, and the stage passes the routed database through. On the route of commit
+# ae39028 the repair inserted 61 slew and 247 hold buffers, and the router kept 16 to 23 violations
+# (M1 and M2 spacing, M6 and M7 rectangles) from its seventh iteration on, whether only the touched
+# nets' wires were destroyed, those within 2 um as well, or every signal wire but the clock nets'.
 TOP_ECO_REPAIR := 0
+$(TOP_DIR)/%: export ECO_SDC_FILE := $(TOP_ECO_SDC)
 $(TOP_DIR)/%: export ECO_SLEW_MARGIN_PCT := $(TOP_ECO_SLEW_MARGIN_PCT)
 $(TOP_DIR)/%: export ECO_HOLD_MARGIN_PS := $(TOP_ECO_HOLD_MARGIN_PS)
-$(TOP_DIR)/%: export ECO_PORT_HOLD_PS := $(TOP_ECO_PORT_HOLD_PS)
+$(TOP_DIR)/%: export ECO_CLEAR_UM := $(TOP_ECO_CLEAR_UM)
+$(TOP_DIR)/%: export ECO_ROUTE_ITERATIONS := $(TOP_ECO_ROUTE_ITERATIONS)
 $(TOP_DIR)/%: export ECO_REPAIR := $(TOP_ECO_REPAIR)
 $(TOP_DIR)/%: export MIN_ROUTING_LAYER := $(TOP_MIN_ROUTING_LAYER)
 $(TOP_DIR)/%: export MIN_CLK_ROUTING_LAYER := $(TOP_MIN_CLK_ROUTING_LAYER)
@@ -247,14 +254,15 @@ $(TOP_REPORTS)/route_SS.txt $(TOP_REPORTS)/route_FF.txt &: $(TOP_DIR)/route.spef
 # Only new and resized cells move, and only the nets that they touch are routed again.
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef FORCE
-	@$(STAMP) $@ $< $(TOP_DIR)/route.spef $(TOP_SDC) $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/top_timing.tcl \
-	  $(SCRIPTS_DIR)/top_eco.tcl $(TOP_SETTINGS) -- ECO_SLEW_MARGIN_PCT=$(TOP_ECO_SLEW_MARGIN_PCT) \
-	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_PORT_HOLD_PS=$(TOP_ECO_PORT_HOLD_PS) \
-	  ECO_REPAIR=$(TOP_ECO_REPAIR)
+	@$(STAMP) $@ $< $(TOP_DIR)/route.spef $(TOP_SDC) $(TOP_ECO_SDC) $(SCRIPTS_DIR)/load.tcl \
+	  $(SCRIPTS_DIR)/top_eco.tcl $(SCRIPTS_DIR)/top_eco_route.tcl $(TOP_SETTINGS) -- \
+	  ECO_SLEW_MARGIN_PCT=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
+	  ECO_CLEAR_UM=$(TOP_ECO_CLEAR_UM) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) ECO_REPAIR=$(TOP_ECO_REPAIR)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	@echo "== txeq: ECO"
-	CORNER=SS $(call top_openroad,$(SCRIPTS_DIR)/top_eco.tcl,13_eco)
+	$(call top_openroad,$(SCRIPTS_DIR)/top_eco.tcl,13_eco)
+	$(call top_openroad,$(SCRIPTS_DIR)/top_eco_route.tcl,13_eco_route)
 
 ## Fill and final database
 

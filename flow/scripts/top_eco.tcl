@@ -1,18 +1,50 @@
-# Top ECO on the routed database
+# Top ECO on the routed database: repair, legalization and global route
+#
+# The session times the top as scan shift does, with both corners loaded: scan_clk reaches every
+# register through the root mux and every branch gate, and every port has the shift budget against
+# the mean scan_clk arrival. Sign-off's shift mode holds test_mode and scan_en at 1. With a gate's
+# test enable held at 1, OpenSTA passes no rising edge through the gate, so this session reads the
+# shift constraints without their case analysis and leaves both pins free, as the flow's own
+# constraints do. With no divided clock in the session, both corners can be loaded at once: hold is
+# repaired at FF and slew at SS on the extracted wires.
 
-source $::env(SCRIPTS_DIR)/top_timing.tcl
-set corner $::env(CORNER)
-set ::clock_tree_built 1
-load_corner route $corner
-read_spef -corner $corner $::env(STAGE_DIR)/route.spef
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(STAGE_DIR)/route.odb
+read_corners
 set block [ord::get_db_block]
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(STAGE_DIR)/route.spef
+}
 
-# Ask more hold of the input ports against scan_clk
-# Sign-off times every input port in scan shift, the sample and packet ports too, which the flow's
-# constraints time only in function. The margin also stands in for FF, which this session doesn't time.
-set shift [at_mean_arrival scan_clk]
-set_input_delay {*}$shift -min -add_delay -$::env(ECO_PORT_HOLD_PS) \
-  [get_ports -filter "direction == input" {smp_* pkt_* scan_in*}]
+# Read the shift constraints without their case analysis
+# The clock is propagated from the start, so that the port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+set ::eco_case_analysis {}
+rename ::set_case_analysis ::eco_set_case_analysis
+proc ::set_case_analysis {value pins} {
+  foreach pin [get_full_name $pins] {
+    lappend ::eco_case_analysis $pin=$value
+  }
+}
+set failed [catch {read_constraints $::env(ECO_SDC_FILE)} message]
+rename ::set_case_analysis {}
+rename ::eco_set_case_analysis ::set_case_analysis
+if {$failed} {
+  error "eco: $message"
+}
+if {[lsort $::eco_case_analysis] ne {scan_en=1 test_mode=1}} {
+  error "eco: the shift constraints set case analysis on $::eco_case_analysis, not on scan_en and test_mode alone"
+}
+if {[llength [all_clocks]] != 1} {
+  error "eco: the shift constraints define [llength [all_clocks]] clocks, not scan_clk alone"
+}
+set_wire_parasitics
+set_block_dont_use
+
+# Read the wires again, since the constraints set loads after the first reading
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(STAGE_DIR)/route.spef
+}
 
 # Check that no instance shares a name with a net
 # A Verilog netlist can't declare both, and parasitics then miss the net.
@@ -22,14 +54,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+puts "eco: before repair"
+foreach corner {SS FF} {
+  report_checks -path_delay min -corner $corner -format end -digits 1
+}
+report_check_types -max_slew -violators -digits 3
+
 # Pass the routed database through when the repair is off
 if {!$::env(ECO_REPAIR)} {
   puts "eco: repair off, the routed database passes through"
-  write_db $::env(STAGE_DIR)/eco.odb
+  write_db $::env(STAGE_DIR)/eco_placed.odb
   exit
 }
 
-# Record each net's pins and each instance's cell and place before the repair
+# Record each net's pins and each instance's cell before the repair
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -48,7 +86,7 @@ foreach net [$block getNets] {
 }
 set before_insts [dict create]
 foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_insts [$inst getName] [[$inst getMaster] getName]
 }
 
 # Lock every placed cell, so that only new and resized cells move
@@ -60,15 +98,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair slew at SS and hold at the session's corner on the extracted wires
+# Repair slew and hold on the extracted wires
 set bottom $::env(MIN_ROUTING_LAYER)
 set top $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $bottom-$top -clock $::env(MIN_CLK_ROUTING_LAYER)-$top
 set_global_routing_layer_adjustment $bottom-$top $::env(GRT_ADJUSTMENT)
-puts "eco: before repair at $corner"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -violators
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
@@ -79,7 +113,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_insts $name]} {
     lappend changed_insts $inst
-  } elseif {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $before_insts $name] ne [[$inst getMaster] getName]} {
     lappend changed_insts $inst
     $inst setPlacementStatus PLACED
   }
@@ -93,7 +127,7 @@ foreach inst $locked {
 }
 global_connect
 
-# Destroy the wires of every net whose pins changed or whose cells moved or were resized
+# Nets whose pins changed, or whose cells are new or resized
 set touched [dict create]
 foreach inst $changed_insts {
   foreach iterm [$inst getITerms] {
@@ -112,32 +146,71 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+
+# Signal nets to route again besides the touched ones
+# With ECO_CLEAR_UM a distance, the signal nets with a pin on a cell that near a new or resized cell;
+# with "all", every signal net but those of the ports and those with a non-default rule. Clock nets
+# keep their wires, and every net its guides. On the route of commit ae39028 the router broke the
+# scan_clk port's net when it had to route it again.
+set neighbours [dict create]
+if {$::env(ECO_CLEAR_UM) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]] \
+          && [$net getNonDefaultRule] eq "NULL"} {
+      dict set neighbours [$net getName] 1
+    }
+  }
+} else {
+  set dbu [$block getDbUnitsPerMicron]
+  set clear [expr {round($::env(ECO_CLEAR_UM) * $dbu)}]
+  set bin [expr {10 * $dbu}]
+  set areas [dict create]
+  foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+                [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    lassign $area x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend areas $bx,$by $area
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    if {![dict exists $areas $key]} {
+      continue
+    }
+    foreach area [dict get $areas $key] {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            dict set neighbours [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+}
+
+# Destroy the wires of the touched nets and of their neighbours
 set destroyed 0
-foreach name [dict keys $touched] {
+foreach name [lsort -unique [concat [dict keys $touched] [dict keys $neighbours]]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "eco: [llength $changed_insts] cells new or resized, [dict size $touched] nets touched, $destroyed wires destroyed"
+puts "eco: [llength $changed_insts] cells new or resized, [dict size $touched] nets touched,\
+  [dict size $neighbours] nets beside them, $destroyed wires destroyed"
 global_route -end_incremental
+write_db $::env(STAGE_DIR)/eco_placed.odb
 
-# Route the touched nets and count the router's remaining violations
-set drc_report $::env(REPORT_DIR)/eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-set report [open $drc_report]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $report
-puts "eco: $violations router violations left"
-if {$violations > 0} {
-  write_db $::env(STAGE_DIR)/eco_violations.odb
-  error "eco: $violations violations, see $drc_report and eco_violations.odb"
-}
-write_db $::env(STAGE_DIR)/eco.odb
