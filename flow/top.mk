@@ -64,16 +64,16 @@ $(TOP_DIR)/%: export HOLD_MARGIN_PS := $(TOP_HOLD_MARGIN_PS)
 TOP_ECO_SDC := constraints/txeq.shift.sdc
 TOP_ECO_SLEW_MARGIN_PCT := 5
 TOP_ECO_HOLD_MARGIN_PS := 5
-# Signal nets routed again besides the touched ones: those with a pin on a cell within this many um
-# of a new or resized cell, or all of them but the ports' nets and those with a non-default rule.
-TOP_ECO_CLEAR_UM := all
+# Nets routed again besides the touched ones: the signal nets with a pin on a cell within this many um
+# of a new or resized cell; "all" signal nets but the ports' nets and those with a non-default rule;
+# or "every" net, the clock nets too. On the route of commit ae39028, with the repair's 61 slew and
+# 247 hold buffers, the router kept 16 to 23 violations (M1 and M2 spacing, M6 and M7 rectangles)
+# from its seventh iteration on while any clock net kept its wires, and ended clean in its 16th
+# iteration with every wire destroyed, as the route stage did.
+TOP_ECO_CLEAR_UM := every
 # The router's iterations in the ECO's route. The route stage's own run ended clean in its 16th.
 TOP_ECO_ROUTE_ITERATIONS := 20
-# The repair is off, and the stage passes the routed database through. On the route of commit
-# ae39028 the repair inserted 61 slew and 247 hold buffers, and the router kept 16 to 23 violations
-# (M1 and M2 spacing, M6 and M7 rectangles) from its seventh iteration on, whether only the touched
-# nets' wires were destroyed, those within 2 um as well, or every signal wire but the clock nets'.
-TOP_ECO_REPAIR := 0
+TOP_ECO_REPAIR := 1
 $(TOP_DIR)/%: export ECO_SDC_FILE := $(TOP_ECO_SDC)
 $(TOP_DIR)/%: export ECO_SLEW_MARGIN_PCT := $(TOP_ECO_SLEW_MARGIN_PCT)
 $(TOP_DIR)/%: export ECO_HOLD_MARGIN_PS := $(TOP_ECO_HOLD_MARGIN_PS)

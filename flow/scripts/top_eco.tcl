@@ -147,13 +147,20 @@ foreach net [$block getNets] {
   }
 }
 
-# Signal nets to route again besides the touched ones
+# Nets to route again besides the touched ones
 # With ECO_CLEAR_UM a distance, the signal nets with a pin on a cell that near a new or resized cell;
-# with "all", every signal net but those of the ports and those with a non-default rule. Clock nets
-# keep their wires, and every net its guides. On the route of commit ae39028 the router broke the
-# scan_clk port's net when it had to route it again.
+# with "all", every signal net but those of the ports and those with a non-default rule, and the
+# clock nets keep their wires; with "every", every net, the clock nets too, as in the route stage.
+# Every net keeps its guides. On the route of commit ae39028 the router broke the scan_clk port's
+# net when it had to route it again among kept clock wires.
 set neighbours [dict create]
-if {$::env(ECO_CLEAR_UM) eq "all"} {
+if {$::env(ECO_CLEAR_UM) eq "every"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set neighbours [$net getName] 1
+    }
+  }
+} elseif {$::env(ECO_CLEAR_UM) eq "all"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]] \
           && [$net getNonDefaultRule] eq "NULL"} {
