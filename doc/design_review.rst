@@ -37,7 +37,7 @@ First review
    * - The flow's timing clocks nothing in scan shift, because every register sits behind a gate whose test enable is held at 1.
      - serious
      - The flow's constraints leave ``test_mode`` and ``scan_en`` free, with ``scan_clk`` exclusive behind the root mux. No gate enable is tied high. The sign-off modes hold the test pins by case analysis.
-     - The flow's check stage in CI fails on a register unclocked in either mode. At the first full pass both levels were timed in shift mode. The lane passes, and the top misses hold at FF on input-port paths in shift by up to 7.1 ps at the last run, listed as open.
+     - The flow's check stage in CI fails on a register unclocked in either mode. At the first full pass both levels were timed in shift mode. The lane passes. The top missed hold at FF on input-port paths in shift by up to 7.1 ps (run top_rebuild): in the flow's constraints ``scan_clk`` stops at the divided gates, where ``clk_half`` and ``clk_qtr`` are created, so no flow stage timed those ports against ``scan_clk``. The ECO stage's session now reads the shift constraints with the test pins left free, finds that miss within 0.6 ps of sign-off and repairs it; the top's shift hold at FF is +2.7 ps (run top_eco_signoff).
    * - A 1% lane and 2% top split of the 3% static drop starves the top, whose west column carries about 2 W/mm2 of SRAM power.
      - serious
      - The split is 0.5% in the lane and 2.5% at the top. Each bump is modelled as its pad footprint. The M8 and M9 mesh is at the west column's density over the whole die, and both rails have a bump column over the west column.

@@ -14,3 +14,7 @@ top_signoff,9baeb52,txeq,sign-off (whole run),0.152,0.000,-0.0065,0,470,78337,21
 top_rebuild_grid_probe,856c119,txeq,grid alone (DRC on 160 windows),,,,,0,,,top_rebuild.rst
 top_rebuild_route,ae39028,txeq,detailed route (extracted),0.1478,0.000,-0.0014,0,0,37086,20104,top_rebuild.rst
 top_rebuild_signoff,3b3ae8e,txeq,sign-off (whole run; ECO off),0.1477,0.000,-0.0071,0,0,78337,20104,top_rebuild.rst
+top_eco_tries,cd689e8,txeq,ECO tries on the route of ae39028 (shift hold at FF before repair; route left 16 to 23 violations),,,-0.0065,0,,,20104,top_eco_tries.rst
+make_signoff_clean_clone,de80c54,both,make signoff from a clean clone (one go; 11347 s),0.1477,0.000,-0.0071,0,0,78337,20104,top_eco_tries.rst
+top_eco,fcd348a,txeq,ECO on the routed database (eco4; every wire routed again),,,,0,0,,20412,top_eco_tries.rst
+top_eco_signoff,fcd348a,txeq,sign-off (whole run),0.1483,0.000,0.0027,0,0,78337,20412,top_eco_tries.rst
