@@ -97,3 +97,8 @@ max = 16
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 197.91 x 395.82 um, a 1:2 tall rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 78337

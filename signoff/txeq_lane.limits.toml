@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of one lane is 24,000 cells; this is twice that
-cells = 48000
+# Planned size of one lane is 12,000 cells after the first synthesis; this is twice that
+cells = 24000
 
 [timing]
 
@@ -33,3 +33,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline fixed at RTL freeze: 69.12 x 40.5 um, 58% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 2800

@@ -6,7 +6,7 @@ Findlay-TXEQ is the AMUX DAC precompensation block of a coherent optical transmi
 
 The routed top (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq/final.odb` at commit fcd348a, with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`.
 
-The design is signed off at both levels. The lane passes its whole sign-off run (`SIGNOFF PASS txeq_lane`, run lane_signoff), and the top passes its own (`SIGNOFF PASS txeq: 30 passed`, run top_eco_signoff at commit fcd348a), with nothing left in `signoff/pending`. Both levels reach GDS. The top's ECO stage, which times scan shift at SS and FF at once, repaired the last run's misses on the routed database (hold in scan shift at FF, -7.1 ps on 71 input-port paths, now +2.7 ps; 21 pins over the slew limit, now none) with 61 slew and 247 hold buffers, and routed them clean with every wire destroyed (run top_eco_tries). The ECO database of that run was made by the stage's own scripts in a scratch folder and copied into the build; `make signoff` has not yet run end to end with the ECO's repair on. The RTL is frozen at commit 18f1a73 (see the specification, RTL freeze).
+The design is not yet signed off: the requirements sign it off only when one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels with every own script passing, and that run is still to come. Both levels have passed their whole sign-off runs on their last layouts: the lane (`SIGNOFF PASS txeq_lane`, run lane_signoff) and the top (`SIGNOFF PASS txeq: 30 passed`, run top_eco_signoff at commit fcd348a). The top's layout of that run was not made by make alone: its ECO stage ran with the committed scripts in a scratch folder and its databases were copied into the build, and it repaired the route's misses (hold in scan shift at FF, -7.1 ps on 71 input-port paths; 21 pins over the slew limit) with 61 slew and 247 hold buffers, routed again with every wire destroyed (run top_eco_tries). The RTL is frozen at commit 18f1a73 (see the specification, RTL freeze).
 
 ## Targets and results
 
@@ -42,9 +42,9 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 ## Open items
 
-`signoff/pending` is empty: both levels pass their whole sign-off runs.
+`signoff/pending` is empty: both levels passed their whole sign-off runs on the layouts of runs lane_signoff and top_eco_signoff. The locked limits now hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000; the top's lock check passes on them.
 
-- `make signoff` has not run end to end from a clean checkout since the ECO's repair was turned on (commit fcd348a). The top of run top_eco_signoff was built by make up to the route; its ECO ran with the stage's committed scripts and settings in a scratch folder (`make top-run`), and was copied into the build before make ran fill, GDS and the views.
+- The one clean `make signoff` that signs the design off has not run. It has not run end to end from a clean checkout since the ECO's repair was turned on (commit fcd348a). The top of run top_eco_signoff was built by make up to the route; its ECO ran with the stage's committed scripts and settings in a scratch folder (`make top-run`), and was copied into the build before make ran fill, GDS and the views.
 - The comment above the root mux and gate swap in `flow/scripts/top_clock_tree.tcl` still says LVT; they are SLVT. It is left so that the built layout's stamps stay valid.
 
 Known weaknesses of the bench, from its mutant runs: no run toggles `scan_clk` or sets `test_mode`, so a mutant that inverts the scan clock at the root mux survives a draw with `--seed 2`, and three survivors of the default draw change only power (a lane branch gate left open) or the lane's output during a reset that the top masks. The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists.
