@@ -57,28 +57,33 @@ $(TOP_DIR)/%: export PAD_DELAY_PS := $(TOP_PAD_DELAY_PS)
 $(TOP_DIR)/%: export PAD_OVERSHOOT_PS := $(TOP_PAD_OVERSHOOT_PS)
 $(TOP_DIR)/%: export CTS_SETUP_MARGIN_PS := $(TOP_CTS_SETUP_MARGIN_PS)
 $(TOP_DIR)/%: export HOLD_MARGIN_PS := $(TOP_HOLD_MARGIN_PS)
+# Repair after the tree and at global route
+# The slew margin covers the platform's wire estimates, which read up to 31% less capacitance than
+# extraction on the long M3 nets of the packet port (run top_rebuild: 21 pins over the limit at SS
+# after a 10% margin). The shift sessions read the shift constraints with test_mode and scan_en left free.
+TOP_REPAIR_SLEW_MARGIN_PCT := 25
+$(TOP_DIR)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
+$(TOP_DIR)/%: export REPAIR_SLEW_MARGIN_PCT := $(TOP_REPAIR_SLEW_MARGIN_PCT)
+
 # ECO margins and settings
 # The session times the shift constraints at SS and FF at once, so its margins stand for the
 # extraction's differences from sign-off's alone. On the run of commit ae39028 the slews on the
 # extracted route matched sign-off's to a picosecond and hold in scan shift at FF to 0.6 ps.
-TOP_ECO_SDC := constraints/txeq.shift.sdc
 TOP_ECO_SLEW_MARGIN_PCT := 5
 TOP_ECO_HOLD_MARGIN_PS := 5
 # Nets routed again besides the touched ones: the signal nets with a pin on a cell within this many um
-# of a new or resized cell; "all" signal nets but the ports' nets and those with a non-default rule;
-# or "every" net, the clock nets too. On the route of commit ae39028, with the repair's 61 slew and
-# 247 hold buffers, the router kept 16 to 23 violations (M1 and M2 spacing, M6 and M7 rectangles)
-# from its seventh iteration on while any clock net kept its wires, and ended clean in its 16th
-# iteration with every wire destroyed, as the route stage did.
-TOP_ECO_CLEAR_UM := every
-# The router's iterations in the ECO's route. The route stage's own run ended clean in its 16th.
+# of a new or resized cell, so 0 takes those of the cells that abut one; "all" signal nets but the
+# ports' nets and those with a non-default rule; or "every" net, the clock nets too.
+TOP_ECO_CLEAR_UM := 0
+# The router's iterations in each round of the ECO's route, and the rounds
 TOP_ECO_ROUTE_ITERATIONS := 20
+TOP_ECO_ROUTE_ROUNDS := 3
 TOP_ECO_REPAIR := 1
-$(TOP_DIR)/%: export ECO_SDC_FILE := $(TOP_ECO_SDC)
 $(TOP_DIR)/%: export ECO_SLEW_MARGIN_PCT := $(TOP_ECO_SLEW_MARGIN_PCT)
 $(TOP_DIR)/%: export ECO_HOLD_MARGIN_PS := $(TOP_ECO_HOLD_MARGIN_PS)
 $(TOP_DIR)/%: export ECO_CLEAR_UM := $(TOP_ECO_CLEAR_UM)
 $(TOP_DIR)/%: export ECO_ROUTE_ITERATIONS := $(TOP_ECO_ROUTE_ITERATIONS)
+$(TOP_DIR)/%: export ECO_ROUTE_ROUNDS := $(TOP_ECO_ROUTE_ROUNDS)
 $(TOP_DIR)/%: export ECO_REPAIR := $(TOP_ECO_REPAIR)
 $(TOP_DIR)/%: export MIN_ROUTING_LAYER := $(TOP_MIN_ROUTING_LAYER)
 $(TOP_DIR)/%: export MIN_CLK_ROUTING_LAYER := $(TOP_MIN_CLK_ROUTING_LAYER)
@@ -206,30 +211,37 @@ $(TOP_REPORTS)/placed.txt: $(TOP_DIR)/report.stamp
 	$(call top_python,$(SCRIPTS_DIR)/top_picture.py,9_picture)
 
 ## Clock tree: trunk, gates, the trees below them and padding, then timing repair
-# Each repair and report session times one corner, as sign-off does.
+# Each functional repair and report session times one corner, as sign-off does. The shift session
+# then repairs hold in scan shift, and the reports check the functional view after it.
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/top_timing.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/top_timing.tcl \
 	  $(SCRIPTS_DIR)/top_clock_tree.tcl $(SCRIPTS_DIR)/top_repair.tcl $(SCRIPTS_DIR)/top_stage_report.tcl \
-	  $(TOP_SETTINGS)
+	  $(TOP_SETTINGS) -- REPAIR_SLEW_MARGIN_PCT=$(TOP_REPAIR_SLEW_MARGIN_PCT)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	@echo "== txeq: clock tree"
 	$(call top_openroad,$(SCRIPTS_DIR)/top_clock_tree.tcl,10_cts)
 	CORNER=SS INPUT=tree OUTPUT=cts_ss $(call top_openroad,$(SCRIPTS_DIR)/top_repair.tcl,10_cts_repair_SS)
-	CORNER=FF INPUT=cts_ss OUTPUT=cts $(call top_openroad,$(SCRIPTS_DIR)/top_repair.tcl,10_cts_repair_FF)
+	CORNER=FF INPUT=cts_ss OUTPUT=cts_ff $(call top_openroad,$(SCRIPTS_DIR)/top_repair.tcl,10_cts_repair_FF)
+	CORNER=shift INPUT=cts_ff OUTPUT=cts $(call top_openroad,$(SCRIPTS_DIR)/top_repair.tcl,10_cts_repair_shift)
 	CORNER=SS STAGE=cts $(call top_openroad,$(SCRIPTS_DIR)/top_stage_report.tcl,10_cts_report_SS)
+	CORNER=FF STAGE=cts $(call top_openroad,$(SCRIPTS_DIR)/top_stage_report.tcl,10_cts_report_FF)
 
-## Global route, with repair at SS and then hold repair at FF
+## Global route, with repair at SS, hold repair at FF and then in scan shift
 
 $(TOP_DIR)/grt.stamp: $(TOP_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/top_timing.tcl \
-	  $(SCRIPTS_DIR)/top_global_route.tcl $(TOP_SETTINGS)
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/top_timing.tcl \
+	  $(SCRIPTS_DIR)/top_global_route.tcl $(SCRIPTS_DIR)/top_stage_report.tcl $(TOP_SETTINGS) -- \
+	  REPAIR_SLEW_MARGIN_PCT=$(TOP_REPAIR_SLEW_MARGIN_PCT)
 
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
 	@echo "== txeq: global route"
 	CORNER=SS INPUT=cts OUTPUT=grt_ss $(call top_openroad,$(SCRIPTS_DIR)/top_global_route.tcl,11_grt_SS)
-	CORNER=FF INPUT=grt_ss OUTPUT=grt $(call top_openroad,$(SCRIPTS_DIR)/top_global_route.tcl,11_grt_FF)
+	CORNER=FF INPUT=grt_ss OUTPUT=grt_ff $(call top_openroad,$(SCRIPTS_DIR)/top_global_route.tcl,11_grt_FF)
+	CORNER=shift INPUT=grt_ff OUTPUT=grt $(call top_openroad,$(SCRIPTS_DIR)/top_global_route.tcl,11_grt_shift)
+	CORNER=SS STAGE=grt $(call top_openroad,$(SCRIPTS_DIR)/top_stage_report.tcl,11_grt_report_SS)
+	CORNER=FF STAGE=grt $(call top_openroad,$(SCRIPTS_DIR)/top_stage_report.tcl,11_grt_report_FF)
 
 ## Detailed route, then each corner timed on the extracted wires
 # The routed database is the recipe's last output, so that a failing report never deletes it.
@@ -254,15 +266,22 @@ $(TOP_REPORTS)/route_SS.txt $(TOP_REPORTS)/route_FF.txt &: $(TOP_DIR)/route.spef
 # Only new and resized cells move, and only the nets that they touch are routed again.
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef FORCE
-	@$(STAMP) $@ $< $(TOP_DIR)/route.spef $(TOP_SDC) $(TOP_ECO_SDC) $(SCRIPTS_DIR)/load.tcl \
+	@$(STAMP) $@ $< $(TOP_DIR)/route.spef $(TOP_SDC) $(TOP_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/top_timing.tcl \
 	  $(SCRIPTS_DIR)/top_eco.tcl $(SCRIPTS_DIR)/top_eco_route.tcl $(TOP_SETTINGS) -- \
 	  ECO_SLEW_MARGIN_PCT=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
-	  ECO_CLEAR_UM=$(TOP_ECO_CLEAR_UM) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) ECO_REPAIR=$(TOP_ECO_REPAIR)
+	  ECO_CLEAR_UM=$(TOP_ECO_CLEAR_UM) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+	  ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_REPAIR=$(TOP_ECO_REPAIR)
 
+# Each route round that leaves violations destroys the wires of the nets that the router names.
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	@echo "== txeq: ECO"
+	rm -f $@ $(TOP_DIR)/eco_round*.odb $(TOP_DIR)/eco_violations.odb
 	$(call top_openroad,$(SCRIPTS_DIR)/top_eco.tcl,13_eco)
-	$(call top_openroad,$(SCRIPTS_DIR)/top_eco_route.tcl,13_eco_route)
+	for round in $$(seq 1 $(TOP_ECO_ROUTE_ROUNDS)); do \
+	  ECO_ROUND=$$round $(call top_openroad,$(SCRIPTS_DIR)/top_eco_route.tcl,13_eco_route_$$round); \
+	  if [[ -f $@ || -f $(TOP_DIR)/eco_violations.odb ]]; then break; fi; \
+	done
+	test -f $@
 
 ## Fill and final database
 

@@ -130,7 +130,7 @@ puts [format "clock tree: root mux %s below the clock pin at %.2f um, %d gates" 
 
 ## Place the root mux and the gates
 
-# Take the root mux and the gates in LVT, as the trunk
+# Take the root mux and the gates in SLVT, as the trunk
 # Synthesis keeps their wrappers in RVT, the flavour it maps to.
 $mux swapMaster [find_master $::env(MUX_CELL)]
 dict for {gate key} $gates {

@@ -1,45 +1,13 @@
-# Top ECO on the routed database: repair, legalization and global route
-#
-# The session times the top as scan shift does, with both corners loaded: scan_clk reaches every
-# register through the root mux and every branch gate, and every port has the shift budget against
-# the mean scan_clk arrival. Sign-off's shift mode holds test_mode and scan_en at 1. With a gate's
-# test enable held at 1, OpenSTA passes no rising edge through the gate, so this session reads the
-# shift constraints without their case analysis and leaves both pins free, as the flow's own
-# constraints do. With no divided clock in the session, both corners can be loaded at once: hold is
-# repaired at FF and slew at SS on the extracted wires.
+# Top ECO on the routed database
 
-source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(STAGE_DIR)/route.odb
-read_corners
-set block [ord::get_db_block]
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(STAGE_DIR)/route.spef
-}
-
-# Read the shift constraints without their case analysis
-# The clock is propagated from the start, so that the port budgets count from the tree's mean arrival.
+source $::env(SCRIPTS_DIR)/top_timing.tcl
 set ::clock_tree_built 1
-set ::eco_case_analysis {}
-rename ::set_case_analysis ::eco_set_case_analysis
-proc ::set_case_analysis {value pins} {
-  foreach pin [get_full_name $pins] {
-    lappend ::eco_case_analysis $pin=$value
-  }
-}
-set failed [catch {read_constraints $::env(ECO_SDC_FILE)} message]
-rename ::set_case_analysis {}
-rename ::eco_set_case_analysis ::set_case_analysis
-if {$failed} {
-  error "eco: $message"
-}
-if {[lsort $::eco_case_analysis] ne {scan_en=1 test_mode=1}} {
-  error "eco: the shift constraints set case analysis on $::eco_case_analysis, not on scan_en and test_mode alone"
-}
-if {[llength [all_clocks]] != 1} {
-  error "eco: the shift constraints define [llength [all_clocks]] clocks, not scan_clk alone"
-}
-set_wire_parasitics
-set_block_dont_use
+
+# Time scan shift at SS and FF on the extracted wires
+# The flow's own constraints generate clk_half and clk_qtr at the branch gates, where scan_clk stops,
+# so only a shift session times scan_clk into the divided branches. Its repair runs at both corners.
+load_shift route $::env(STAGE_DIR)/route.spef
+set block [ord::get_db_block]
 
 # Read the wires again, since the constraints set loads after the first reading
 foreach corner {SS FF} {
@@ -53,6 +21,9 @@ foreach inst [$block getInsts] {
     error "eco: instance [$inst getName] has the name of a net"
   }
 }
+
+# Hold the lanes' input pins to the cells' 320 ps slew limit, since the lane's views carry none
+set_max_transition 320 [current_design]
 
 puts "eco: before repair"
 foreach corner {SS FF} {
@@ -148,11 +119,10 @@ foreach net [$block getNets] {
 }
 
 # Nets to route again besides the touched ones
-# With ECO_CLEAR_UM a distance, the signal nets with a pin on a cell that near a new or resized cell;
-# with "all", every signal net but those of the ports and those with a non-default rule, and the
-# clock nets keep their wires; with "every", every net, the clock nets too, as in the route stage.
-# Every net keeps its guides. On the route of commit ae39028 the router broke the scan_clk port's
-# net when it had to route it again among kept clock wires.
+# With ECO_CLEAR_UM a distance, the signal nets with a pin on a cell that near a new or resized cell,
+# so 0 takes the nets of the cells that abut one. With "all", every signal net but those of the
+# ports and those with a non-default rule; with "every", every net, the clock nets too. Every net
+# keeps its guides.
 set neighbours [dict create]
 if {$::env(ECO_CLEAR_UM) eq "every"} {
   foreach net [$block getNets] {

@@ -1,53 +1,106 @@
-# Top ECO: detailed route of the nets that the repair freed
+# Top ECO route
 
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(STAGE_DIR)/eco_placed.odb
+set round $::env(ECO_ROUND)
+set last_round $::env(ECO_ROUTE_ROUNDS)
+if {$round == 1} {
+  set input eco_placed
+} else {
+  set input eco_round[expr {$round - 1}]
+}
+read_db $::env(STAGE_DIR)/$input.odb
 set block [ord::get_db_block]
 
-# Pass the routed database through when the repair is off
-if {!$::env(ECO_REPAIR)} {
+# Find the signal nets that the ECO left without wires
+set open_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+puts "eco_route: round $round of $last_round on $input.odb, [llength $open_nets] nets to route"
+
+# Pass the database through when the repair is off or left every wire in place
+if {!$::env(ECO_REPAIR) || ![llength $open_nets]} {
   write_db $::env(STAGE_DIR)/eco.odb
   exit
 }
 
 # Route on the route stage's layers, for a bounded number of the router's iterations
 # The router writes its violations after every iteration too, so that a run that stops early
-# still leaves them (eco_drc.rpt-N).
+# still leaves them (eco_drc_N.rpt-I).
 set bottom $::env(MIN_ROUTING_LAYER)
 set top $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $bottom-$top -clock $::env(MIN_CLK_ROUTING_LAYER)-$top
-set drc_report $::env(REPORT_DIR)/eco_drc.rpt
+set drc_report $::env(REPORT_DIR)/eco_drc_$round.rpt
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-if {![file exists $drc_report]} {
-  error "eco_route: the router wrote no violation report"
-}
+set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)} message]
 
-# Count the router's remaining violations and print each with its nets and place
-set violations 0
-set report [open $drc_report]
-set entry {}
-while {[gets $report line] >= 0} {
-  set line [string trim $line]
-  if {[string match "violation type:*" $line]} {
-    incr violations
-    if {[llength $entry]} {
-      puts "eco_route: [join $entry { | }]"
+# Collect the nets that the router names
+# A pin without an access point (DRT-1231) stops the router. Its net is routed again in the next round.
+set named [dict create]
+if {$failed} {
+  puts "eco_route: the router stopped: $message"
+  foreach word [regexp -all -inline {[^\s'"()]+/[^\s'"()]+} $message] {
+    set iterm [$block findITerm $word]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set named [[$iterm getNet] getName] 1
     }
-    set entry [list $line]
-  } elseif {$line ne ""} {
-    lappend entry $line
+  }
+  if {![dict size $named]} {
+    error "eco_route: the router stopped and named no pin of the design"
+  }
+} else {
+  if {![file exists $drc_report]} {
+    error "eco_route: the router wrote no violation report"
+  }
+  set report [open $drc_report]
+  set violations 0
+  set entry {}
+  while {[gets $report line] >= 0} {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr violations
+      if {[llength $entry]} {
+        puts "eco_route: [join $entry { | }]"
+      }
+      set entry [list $line]
+    } elseif {$line ne ""} {
+      lappend entry $line
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set named $name 1
+      }
+    }
+  }
+  if {[llength $entry]} {
+    puts "eco_route: [join $entry { | }]"
+  }
+  close $report
+  puts "eco_route: round $round left $violations router violations"
+  if {$violations == 0} {
+    check_antennas
+    write_db $::env(STAGE_DIR)/eco.odb
+    exit
   }
 }
-if {[llength $entry]} {
-  puts "eco_route: [join $entry { | }]"
-}
-close $report
-puts "eco_route: $violations router violations left"
-if {$violations > 0} {
+
+# Destroy the named nets' wires for the next round, or stop after the last
+if {$round >= $last_round} {
   write_db $::env(STAGE_DIR)/eco_violations.odb
-  error "eco_route: $violations violations, see $drc_report and eco_violations.odb"
+  error "eco_route: violations left after round $round, see $drc_report and eco_violations.odb"
 }
-check_antennas
-write_db $::env(STAGE_DIR)/eco.odb
+set destroyed {}
+foreach name [dict keys $named] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend destroyed $name
+  }
+}
+if {![llength $destroyed]} {
+  write_db $::env(STAGE_DIR)/eco_violations.odb
+  error "eco_route: the router named no signal net with wires to route again, see $drc_report"
+}
+puts "eco_route: [llength $destroyed] named nets routed again in round [expr {$round + 1}]: [lsort $destroyed]"
+write_db $::env(STAGE_DIR)/eco_round$round.odb

@@ -17,6 +17,60 @@ proc load_corner {name corner} {
   set_block_dont_use
 }
 
+# Load a stage's database with both corners and the shift constraints, test_mode and scan_en left free
+# Sign-off's shift mode holds both pins at 1, and OpenSTA passes no rising edge through a clock gate
+# whose test enable is held at 1. Left free, as in the flow's constraints, scan_clk reaches every
+# register through the root mux and every branch gate. With no divided clock in the session, both
+# corners can be loaded at once.
+# A given SPEF is read before the constraints, so that the port budgets count from the extracted tree.
+proc load_shift {name {spef ""}} {
+  read_db $::env(STAGE_DIR)/$name.odb
+  read_corners
+  if {$spef ne ""} {
+    foreach corner {SS FF} {
+      read_spef -corner $corner $spef
+    }
+  }
+  set ::shift_case_analysis {}
+  rename ::set_case_analysis ::shift_set_case_analysis
+  proc ::set_case_analysis {value pins} {
+    foreach pin [get_full_name $pins] {
+      lappend ::shift_case_analysis $pin=$value
+    }
+  }
+  set failed [catch {read_constraints $::env(SHIFT_SDC_FILE)} message]
+  rename ::set_case_analysis {}
+  rename ::shift_set_case_analysis ::set_case_analysis
+  if {$failed} {
+    error "shift: $message"
+  }
+  if {[lsort $::shift_case_analysis] ne {scan_en=1 test_mode=1}} {
+    error "shift: the constraints set case analysis on $::shift_case_analysis, not on scan_en and test_mode alone"
+  }
+  if {[llength [all_clocks]] != 1} {
+    error "shift: the constraints define [llength [all_clocks]] clocks, not scan_clk alone"
+  }
+  set_wire_parasitics
+  set_block_dont_use
+}
+
+# Print and write the worst hold in shift at each corner
+proc shift_figures {name} {
+  set lines {}
+  foreach corner {SS FF} {
+    lassign [worst_slack $corner min] hold count
+    set violating [llength [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                              -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
+    lappend lines [format "%-20s %10.1f %9d %9d" "shift hold $corner" $hold $count $violating]
+  }
+  set out [open $::env(REPORT_DIR)/${name}_shift.txt w]
+  puts $out [format "%-20s %10s %9s %9s" paths hold_ps endpoints violating]
+  puts $out [join $lines "\n"]
+  close $out
+  puts "timing: $name in scan shift"
+  puts [join $lines "\n"]
+}
+
 # Latency of a pin's rising clock edge for each clock and corner, midway between early and late, in ps
 proc pin_clock_arrivals {pin} {
   sta::worst_slack_cmd max
