@@ -76,11 +76,18 @@ signoff:
 	if [[ $$failed != 0 ]]; then echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; exit 1; fi; \
 	echo "signoff: all $(words $(SIGNOFF_STEPS)) steps passed"
 
-## Hand-off views of both levels, left in the build folders
+## Hand-off folder: both levels' views, their pin orders and a manifest
+
+HANDOFF_DIR ?= build/handoff
+# The release names its run in the manifest, e.g. make handoff RELEASE_RUN=release_1_0
+RELEASE_RUN ?=
+PIN_ORDER := $(OPENROAD) -python -exit -threads 1 scripts/pin_order.py
 
 handoff: $(LANE_VIEW_FILES) $(LANE_DIR)/final.gds $(TOP_VIEW_FILES) $(TOP_DIR)/final.gds
-	@echo "Hand-off views:"
-	@ls -l $^
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/txeq_lane $(HANDOFF_DIR)/txeq
+	$(PIN_ORDER) $(LANE_DIR)/final.odb --out $(HANDOFF_DIR)/txeq_lane/txeq_lane_pins.txt
+	$(PIN_ORDER) $(TOP_DIR)/final.odb --out $(HANDOFF_DIR)/txeq/txeq_pins.txt
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --run '$(RELEASE_RUN)' txeq_lane=$(LANE_DIR) txeq=$(TOP_DIR)
 
 ## Bad inputs of the idle ratio and the level figures, each of which must fail with its own message
 
