@@ -13,6 +13,7 @@ IDLE_RATIO := $(PYTHON) scripts/idle_ratio.py
 LEVEL_FIGURES := $(OPENROAD) -python -exit -threads 1 scripts/level_figures.py
 
 .PHONY: signoff signoff-lane signoff-top idle-ratio idle-ratio-lane level-figures handoff signoff-bad
+.PHONY: handoff-check handoff-bad
 
 ## Whole runs of each level, into signoff's own folders
 
@@ -79,15 +80,29 @@ signoff:
 ## Hand-off folder: both levels' views, their pin orders and a manifest
 
 HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECK_DIR ?= build/handoff_check
+HANDOFF_BAD_DIR ?= build/handoff_bad
+HANDOFF_BAD_CASES ?= tests/cases/handoff_bad.txt
 # The release names its run in the manifest, e.g. make handoff RELEASE_RUN=release_1_0
 RELEASE_RUN ?=
 PIN_ORDER := $(OPENROAD) -python -exit -threads 1 scripts/pin_order.py
+HANDOFF_CHECK := $(PYTHON) scripts/handoff_check.py --platform $(PLATFORM_DIR)
 
 handoff: $(LANE_VIEW_FILES) $(LANE_DIR)/final.gds $(TOP_VIEW_FILES) $(TOP_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/txeq_lane $(HANDOFF_DIR)/txeq
 	$(PIN_ORDER) $(LANE_DIR)/final.odb --out $(HANDOFF_DIR)/txeq_lane/txeq_lane_pins.txt
 	$(PIN_ORDER) $(TOP_DIR)/final.odb --out $(HANDOFF_DIR)/txeq/txeq_pins.txt
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --run '$(RELEASE_RUN)' txeq_lane=$(LANE_DIR) txeq=$(TOP_DIR)
+
+# Read each level's SDC views in a plain sta session from the hand-off folder alone
+handoff-check:
+	$(HANDOFF_CHECK) --handoff $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) 2>&1 | tee $(HANDOFF_CHECK_DIR).log
+
+# Bad SDC views of the lane, each of which must fail the check with its own message
+handoff-bad:
+	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	$(PYTHON) tests/cases/handoff_bad.py $(HANDOFF_BAD_CASES) $(HANDOFF_DIR) $(HANDOFF_BAD_DIR) \
+	  --check '$(HANDOFF_CHECK)' 2>&1 | tee $(HANDOFF_BAD_DIR)/handoff_bad.log
 
 ## Bad inputs of the idle ratio and the level figures, each of which must fail with its own message
 
