@@ -13,7 +13,7 @@ IDLE_RATIO := $(PYTHON) scripts/idle_ratio.py
 LEVEL_FIGURES := $(OPENROAD) -python -exit -threads 1 scripts/level_figures.py
 
 .PHONY: signoff signoff-lane signoff-top idle-ratio idle-ratio-lane level-figures handoff signoff-bad
-.PHONY: handoff-check handoff-bad
+.PHONY: handoff-check handoff-bad integration-figures
 
 ## Whole runs of each level, into signoff's own folders
 
@@ -103,6 +103,15 @@ handoff-bad:
 	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
 	$(PYTHON) tests/cases/handoff_bad.py $(HANDOFF_BAD_CASES) $(HANDOFF_DIR) $(HANDOFF_BAD_DIR) \
 	  --check '$(HANDOFF_CHECK)' 2>&1 | tee $(HANDOFF_BAD_DIR)/handoff_bad.log
+
+## Figures of the integration notes, from the flat timing, the idle ratio and the top's power runs
+
+FIGURES_RUN ?= $(RELEASE_RUN)
+FIGURES_LANE_RUN ?= $(FIGURES_RUN)
+
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py --flat $(FLAT_DIR) --idle $(IDLE_DIR) --top-workload $(TOP_SIGNOFF_DIR) \
+	  --top-idle $(IDLE_DIR)/txeq --run '$(FIGURES_RUN)' --lane-run '$(FIGURES_LANE_RUN)' --doc doc/integration.rst
 
 ## Bad inputs of the idle ratio and the level figures, each of which must fail with its own message
 
