@@ -104,12 +104,14 @@ handoff-bad:
 	$(PYTHON) tests/cases/handoff_bad.py $(HANDOFF_BAD_CASES) $(HANDOFF_DIR) $(HANDOFF_BAD_DIR) \
 	  --check '$(HANDOFF_CHECK)' 2>&1 | tee $(HANDOFF_BAD_DIR)/handoff_bad.log
 
-## Figures of the integration notes, from the flat timing, the idle ratio and the top's power runs
+## Pin tables and figures of the integration notes
 
 FIGURES_RUN ?= $(RELEASE_RUN)
 FIGURES_LANE_RUN ?= $(FIGURES_RUN)
 
 integration-figures:
+	$(PIN_ORDER) $(LANE_DIR)/final.odb --doc doc/integration.rst
+	$(PIN_ORDER) $(TOP_DIR)/final.odb --doc doc/integration.rst
 	$(PYTHON) scripts/integration_figures.py --flat $(FLAT_DIR) --idle $(IDLE_DIR) --top-workload $(TOP_SIGNOFF_DIR) \
 	  --top-idle $(IDLE_DIR)/txeq --run '$(FIGURES_RUN)' --lane-run '$(FIGURES_LANE_RUN)' --doc doc/integration.rst
 

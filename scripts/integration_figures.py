@@ -214,6 +214,7 @@ def idle_section(idle, workload, quiet, report):
     windows = {name: top[name]["window_ns"] for name in ("workload", "idle")}
     corner = top["workload"]["corner"]
     latency = [report["figures"].get(f"bench_{side}latency_cycles") for side in ("min_", "max_")]
+    latency.append(report["figures"].get("bench_latency_spread_cycles"))
     lines += [f"The idle ratio is {idle['idle_ratio_pct']:.2f} % of the full-load standard-cell power (limit "
               f"{idle['limit_pct']:g} %), at {corner} in the {top['workload']['mode']} mode. Full load is the bench's "
               f"workload test (``test=workload``) from {windows['workload'][0]:g} to {windows['workload'][1]:g} ns, and "
@@ -225,7 +226,8 @@ def idle_section(idle, workload, quiet, report):
     if None in latency:
         raise Unreadable("the top's report has no bench latency figures")
     cycles = f"{latency[0]:g}" if latency[0] == latency[1] else f"{latency[0]:g} to {latency[1]:g}"
-    lines += [f"On the same bench, the input-to-output latency is {cycles} ``clk_fast`` cycles on every lane.", ""]
+    lines += [f"On the same bench, the input-to-output latency is {cycles} ``clk_fast`` cycles, with a spread of "
+              f"{latency[2]:g} cycles between the lanes.", ""]
     return lines
 
 
