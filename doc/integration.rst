@@ -59,9 +59,750 @@ Budgets count from the mean clock arrival at the block's port registers. Inputs 
 Views handed over
 -----------------
 
-Both levels are built by ``make`` from a clean checkout. The constraints for both modes are in ``constraints/`` (``txeq.func.sdc`` and ``txeq.shift.sdc`` for the top, ``txeq_lane.func.sdc`` and ``txeq_lane.shift.sdc`` for the lane), and the flow writes every pin order into ``build/txeq/reports/pin_order.txt`` and ``build/txeq_lane/reports/pin_order.txt``. Figures that rest on the SRAM models are estimates, because the ``fakeram`` views have one typical timing corner and no layout.
+``make handoff`` collects the views of both levels into ``build/handoff``, one folder for each level (``txeq`` and ``txeq_lane``), and lists every file in ``build/handoff/manifest.tsv`` with its size, SHA-256 digest, kind, corner, mode, the stage that wrote it and its source in the build. The manifest also records the commit that collected the views and the run named by ``RELEASE_RUN``. In the table, ``LEVEL`` stands for ``txeq`` or ``txeq_lane``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff``
+     - Written by
+     - Corner
+     - Mode
+   * - ``LEVEL/LEVEL.gds``
+     - GDS stage (``stream_gds.py`` for the lane, ``top_stream_gds.py`` for the top)
+     - \-
+     - \-
+   * - ``LEVEL/LEVEL.lef``
+     - views stage, ``views_physical.tcl`` (abstract with every used layer covered)
+     - \-
+     - \-
+   * - ``LEVEL/LEVEL.v``
+     - views stage, ``views_physical.tcl`` (netlist without taps and fill)
+     - \-
+     - \-
+   * - ``LEVEL/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - views stage, ``views_timing.tcl``
+     - SS, TT, FF
+     - flow constraints, test pins free
+   * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - views stage, ``views_timing.tcl``
+     - SS, TT, FF
+     - \-
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_shift.sdc``
+     - views stage, ``views_sdc.tcl`` for the lane, ``top_views_sdc.tcl`` for the top
+     - read against the SS parasitics
+     - func, shift
+   * - ``LEVEL/LEVEL_pins.txt``
+     - ``make handoff``, ``scripts/pin_order.py`` from the level's final database
+     - \-
+     - \-
+   * - ``manifest.tsv``
+     - ``make handoff``, ``scripts/handoff.py``
+     - \-
+     - \-
+
+Each Liberty view is a timing model written in a session that loads its corner alone, so that no view takes the slow corner's clock-to-output. The session reads the constraints without a driving cell on the clock, because the model would otherwise add that cell's delay to every arc. The platform has one set of extraction rules, so the three SPEF files of a level differ only in name. The top's GDS holds the lane's GDS. The SRAMs have no layout and stay empty cells in it, and their LEF and Liberty are the platform's ``fakeram`` views, which are not part of the hand-off.
+
+The released set is built by one run from a clean checkout, named here and in its manifest:
+
+* release run: to be filled by the release
+* commit: to be filled by the release
+
+``make handoff`` and ``make handoff-check`` were run on copies of the build folders of runs top_eco_signoff (commit fcd348a, top) and lane_signoff (lane), not on a release build.
+
+Reading the SDC views
+---------------------
+
+The SDC views are written by ``write_sdc`` and source nothing. Every port delay in them is a number against a clock of its mode. In the function views and in the lane's shift view, each delay also names a reference pin, the clock pin of the register nearest the mean clock arrival, so the budget counts from that register's clock arrival. The reference pins are found in the hand-off netlist.
+
+``make handoff-check`` opens each level's views in a plain OpenSTA session (``sta``, taken from the PATH or beside ``openroad``) with nothing but the hand-off folder and the kit's SS Liberty from the platform. For the top, it also reads the platform's ``fakeram`` Liberty and the lane's ``txeq_lane_SS.lib`` from the hand-off folder. It reads the netlist, the SS parasitics and each mode's SDC in a session of its own. A view fails when its text holds anything but SDC commands and object queries (a ``source`` line or a variable, for example), when a port delay is not a literal number or names no clock, when sta reports an error or an object that it cannot find, and when a port has no minimum and maximum delay. The ports that may go without a delay are the clock ports of the mode, the ports held by case analysis (``test_mode`` and ``scan_en``), the clock port of the other mode, and the asynchronous resets, which a ``set_max_delay`` bounds. ``make handoff-bad`` runs the check on six edited copies of the lane's views and passes only when each ends as its case expects.
+
+The check passed on the four views of the hand-off folder collected from runs top_eco_signoff and lane_signoff. The plain session's worst slack at SS is given for comparison with sign-off. It is not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Ports
+     - Worst setup
+     - Worst hold
+     - Unconstrained endpoints
+   * - ``txeq_lane_func.sdc``
+     - 287
+     - 18.8 ps
+     - 30.4 ps
+     - 0
+   * - ``txeq_lane_shift.sdc``
+     - 287
+     - 4,018.8 ps
+     - 30.4 ps
+     - 0
+   * - ``txeq_func.sdc``
+     - 1,313
+     - 148.3 ps
+     - 38.2 ps
+     - 40 (``scan_out``, false paths in function)
+   * - ``txeq_shift.sdc``
+     - 1,313
+     - 928.0 ps (reset release)
+     - none timed
+     - 8,669
+
+Shift mode in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~
+
+In scan shift, sign-off holds ``test_mode`` and ``scan_en`` at 1 by case analysis, so the root mux selects ``scan_clk`` and every branch gate is held open by its test enable. The kit's clock gate Liberty gives the gate's falling arc the condition ``(ENA) + (!ENA * SE)``, which is always true with the test enable at 1, and OpenSTA then drops the gate's unconditional arc, the only one that passes a rising edge. A clock gate whose test enable is held at 1 therefore passes no edge in OpenSTA, and no register behind a branch gate has a ``scan_clk`` arrival to take a budget from. This is why only the reset bound is timed in the top's shift view above and 8,669 endpoints are left unconstrained.
+
+For the same reason, the top's shift view leaves ``scan_clk`` ideal. Its port budgets, 2,000 ps each way on the scan ports and on every functional port, count from the ``scan_clk`` edge at its pin with no insertion delay. The functional ports carry no data in shift, and each of them takes the scan budget so that it has a clock. The lane has no clock gate. Its shift view runs ``clk_fast`` at 5,000 ps (the 200 MHz scan clock on the lane's clock pin) with ``scan_en`` held at 1, and its port budgets, 600 ps each way as in function, count from the mean ``clk_fast`` arrival at the lane's registers.
+
+To time the top's shift paths through the gates, read a copy of the kit's sequential Liberty with that condition taken off the gate's falling arc, as the flat timing script does (``make flat-timing``). The flat figures below for ``scan_clk`` come from such a session.
+
+Pin order
+---------
+
+The pin order of each level is set by its floorplan stage (``flow/scripts/pins.py`` for the lane, ``flow/scripts/top_floorplan.py`` for the top) and read back from the level's final database. ``make handoff`` writes every pin with its edge, layer and position into ``LEVEL/LEVEL_pins.txt``. The tables below are written by ``scripts/pin_order.py`` (``make integration-figures``) from the final databases of runs lane_signoff and top_eco_signoff. Positions and pitches are in um along the edge, measured from the south or west corner, and a pitch range means that the spacing varies along the bus.
+
+In the lane, the window and strobes sit next to the channel where both lanes of a row take the same bus, the lane's own tap set takes the outer half of the west edge, and scan chain i enters and leaves in the i-th quarter of the height. The lower lane of each row (the lanes whose names end in 1) is mirrored about x, so at the top its pins run from north to south.
+
+.. Pin tables of txeq_lane, generated by scripts/pin_order.py from build/txeq_lane/final.odb; do not edit them by hand.
+
+.. list-table:: Buses of txeq_lane (positions and pitch in um along the edge)
+   :header-rows: 1
+
+   * - Bus
+     - Pins
+     - Edge
+     - Order
+     - Layer
+     - Pitch
+     - First pin
+     - Last pin
+   * - ``win_i``
+     - 112
+     - west
+     - south to north, bit 0 first
+     - M4
+     - 0.144 to 0.336
+     - ``win_i[0]`` at 0.876
+     - ``win_i[111]`` at 19.260
+   * - ``scan_in``
+     - 4
+     - west
+     - south to north, bit 0 first
+     - M4
+     - 10.080 to 10.128
+     - ``scan_in[0]`` at 5.100
+     - ``scan_in[3]`` at 35.388
+   * - ``tap_i``
+     - 128
+     - west
+     - south to north, bit 0 first
+     - M4
+     - 0.144 to 0.336
+     - ``tap_i[0]`` at 19.452
+     - ``tap_i[127]`` at 40.428
+   * - ``dac_o``
+     - 32
+     - east
+     - south to north, bit 0 first
+     - M4
+     - 1.056 to 2.208
+     - ``dac_o[0]`` at 1.644
+     - ``dac_o[31]`` at 39.948
+   * - ``scan_out``
+     - 4
+     - east
+     - south to north, bit 0 first
+     - M4
+     - 9.840 to 10.944
+     - ``scan_out[0]`` at 4.908
+     - ``scan_out[3]`` at 35.580
+
+.. list-table:: Single pins of txeq_lane (position in um along the edge)
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Layer
+     - Position
+   * - ``rst_n``
+     - west
+     - M4
+     - 0.060
+   * - ``scan_en``
+     - west
+     - M4
+     - 0.252
+   * - ``win_valid_i``
+     - west
+     - M4
+     - 0.396
+   * - ``tap_switch_i``
+     - west
+     - M4
+     - 0.588
+   * - ``tap_load_i``
+     - west
+     - M4
+     - 0.732
+   * - ``dac_valid_o``
+     - east
+     - M4
+     - 0.540
+   * - ``clk_fast``
+     - south
+     - M5
+     - 34.572
+
+.. End of the pin tables of txeq_lane.
+
+At the top, each tributary's sample word runs along its own row on the west edge, with word bits j and j + 112 side by side because they feed the same window bit. Each sub-DAC word on the east edge is level with its lane's output pins, so it runs in the order of the lane's pins and reverses in the mirrored lanes. On the north edge, ``clk_fast`` is at the centre, the scan inputs and the packet input to its west, and ``sync_i``, the packet output and the scan outputs to its east.
+
+.. Pin tables of txeq, generated by scripts/pin_order.py from build/txeq/final.odb; do not edit them by hand.
+
+.. list-table:: Buses of txeq (positions and pitch in um along the edge)
+   :header-rows: 1
+
+   * - Bus
+     - Pins
+     - Edge
+     - Order
+     - Layer
+     - Pitch
+     - First pin
+     - Last pin
+   * - ``smp_yq_i``
+     - 224
+     - west
+     - south to north, bits 0, 112, 1, 113, ...
+     - M6
+     - 0.384 to 0.448
+     - ``smp_yq_i[0]`` at 0.208
+     - ``smp_yq_i[223]`` at 86.736
+   * - ``smp_yi_i``
+     - 224
+     - west
+     - south to north, bits 0, 112, 1, 113, ...
+     - M6
+     - 0.384 to 0.448
+     - ``smp_yi_i[0]`` at 93.072
+     - ``smp_yi_i[223]`` at 179.600
+   * - ``smp_xq_i``
+     - 224
+     - west
+     - south to north, bits 0, 112, 1, 113, ...
+     - M6
+     - 0.384 to 0.448
+     - ``smp_xq_i[0]`` at 185.936
+     - ``smp_xq_i[223]`` at 272.528
+   * - ``smp_xi_i``
+     - 224
+     - west
+     - south to north, bits 0, 112, 1, 113, ...
+     - M6
+     - 0.384 to 0.448
+     - ``smp_xi_i[0]`` at 278.864
+     - ``smp_xi_i[223]`` at 365.392
+   * - ``scan_in``
+     - 40
+     - north
+     - west to east, bit 0 first
+     - M5
+     - 1.152 to 1.200
+     - ``scan_in[0]`` at 2.604
+     - ``scan_in[39]`` at 48.300
+   * - ``pkt_in_data_i``
+     - 32
+     - north
+     - west to east, bit 0 first
+     - M5
+     - 1.152 to 1.200
+     - ``pkt_in_data_i[0]`` at 54.156
+     - ``pkt_in_data_i[31]`` at 90.492
+   * - ``sync_phase_o``
+     - 2
+     - north
+     - west to east, bit 0 first
+     - M5
+     - 1.200
+     - ``sync_phase_o[0]`` at 102.780
+     - ``sync_phase_o[1]`` at 103.980
+   * - ``pkt_out_data_o``
+     - 32
+     - north
+     - west to east, bit 0 first
+     - M5
+     - 1.200 to 1.248
+     - ``pkt_out_data_o[0]`` at 106.428
+     - ``pkt_out_data_o[31]`` at 144.156
+   * - ``scan_out``
+     - 40
+     - north
+     - west to east, bit 0 first
+     - M5
+     - 1.200 to 1.248
+     - ``scan_out[0]`` at 147.804
+     - ``scan_out[39]`` at 195.324
+   * - ``dac_yq1_o``
+     - 32
+     - east
+     - south to north, bit 31 first, descending
+     - M4
+     - 1.056 to 2.208
+     - ``dac_yq1_o[31]`` at 0.588
+     - ``dac_yq1_o[0]`` at 38.892
+   * - ``dac_yq0_o``
+     - 32
+     - east
+     - south to north, bit 0 first
+     - M4
+     - 1.056 to 2.208
+     - ``dac_yq0_o[0]`` at 48.108
+     - ``dac_yq0_o[31]`` at 86.412
+   * - ``dac_yi1_o``
+     - 32
+     - east
+     - south to north, bit 31 first, descending
+     - M4
+     - 1.056 to 2.208
+     - ``dac_yi1_o[31]`` at 93.468
+     - ``dac_yi1_o[0]`` at 131.772
+   * - ``dac_yi0_o``
+     - 32
+     - east
+     - south to north, bit 0 first
+     - M4
+     - 1.056 to 2.208
+     - ``dac_yi0_o[0]`` at 140.988
+     - ``dac_yi0_o[31]`` at 179.292
+   * - ``dac_xq1_o``
+     - 32
+     - east
+     - south to north, bit 31 first, descending
+     - M4
+     - 1.056 to 2.208
+     - ``dac_xq1_o[31]`` at 186.348
+     - ``dac_xq1_o[0]`` at 224.652
+   * - ``dac_xq0_o``
+     - 32
+     - east
+     - south to north, bit 0 first
+     - M4
+     - 1.056 to 2.208
+     - ``dac_xq0_o[0]`` at 233.868
+     - ``dac_xq0_o[31]`` at 272.172
+   * - ``dac_xi1_o``
+     - 32
+     - east
+     - south to north, bit 31 first, descending
+     - M4
+     - 1.056 to 2.208
+     - ``dac_xi1_o[31]`` at 279.228
+     - ``dac_xi1_o[0]`` at 317.532
+   * - ``dac_xi0_o``
+     - 32
+     - east
+     - south to north, bit 0 first
+     - M4
+     - 1.056 to 2.208
+     - ``dac_xi0_o[0]`` at 326.748
+     - ``dac_xi0_o[31]`` at 365.052
+
+.. list-table:: Single pins of txeq (position in um along the edge)
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Layer
+     - Position
+   * - ``smp_valid_i``
+     - west
+     - M6
+     - 182.800
+   * - ``scan_en``
+     - north
+     - M5
+     - 49.500
+   * - ``rst_fast_n``
+     - north
+     - M5
+     - 50.652
+   * - ``rst_half_n``
+     - north
+     - M5
+     - 51.804
+   * - ``rst_qtr_n``
+     - north
+     - M5
+     - 53.004
+   * - ``pkt_in_last_i``
+     - north
+     - M5
+     - 91.692
+   * - ``pkt_in_ready_o``
+     - north
+     - M5
+     - 92.844
+   * - ``pkt_in_valid_i``
+     - north
+     - M5
+     - 94.044
+   * - ``test_mode``
+     - north
+     - M5
+     - 95.196
+   * - ``scan_clk``
+     - north
+     - M5
+     - 96.348
+   * - ``clk_fast``
+     - north
+     - M5
+     - 98.940
+   * - ``sync_i``
+     - north
+     - M5
+     - 101.580
+   * - ``pkt_out_ready_i``
+     - north
+     - M5
+     - 105.228
+   * - ``pkt_out_last_o``
+     - north
+     - M5
+     - 145.404
+   * - ``pkt_out_valid_o``
+     - north
+     - M5
+     - 146.604
+
+.. End of the pin tables of txeq.
+
+Crossings, clock trees and idle power
+-------------------------------------
+
+.. Generated by scripts/integration_figures.py (make integration-figures); do not edit them by hand.
+
+These figures are from run top_eco_signoff. The top with its eight lanes was timed flat by the flat timing script at commit fcd348a-dirty, and the lane alone at commit fbc9063-dirty on the views of run lane_signoff. Every figure marked as an estimate rests on the SRAM views, which have one typical timing corner and no layout.
+
+Crossings
+~~~~~~~~~
+
+Setup and hold are the worst slack of the paths of each crossing, and skew is the largest difference between the capture and the launch register's clock arrival over the crossing's register pairs (limit 80 ps at SS).
+
+.. list-table:: Worst slack and skew in ps of each crossing, function mode
+   :header-rows: 1
+
+   * - Crossing
+     - Setup SS
+     - Hold SS
+     - Skew SS
+     - Setup FF
+     - Hold FF
+     - Skew FF
+   * - ``clk_fast`` to ``clk_half``
+     - 278.1
+     - 64.5
+     - 13.6
+     - 361.1
+     - 22.6
+     - 27.0
+   * - ``clk_half`` to ``clk_fast``
+     - 214.6
+     - 62.8
+     - 20.9
+     - 332.9
+     - 15.7
+     - 25.5
+   * - ``clk_fast`` to ``clk_qtr``
+     - 173.8
+     - 84.0
+     - 3.3
+     - 309.3
+     - 27.9
+     - 2.4
+   * - ``clk_qtr`` to ``clk_fast``
+     - 148.3
+     - 102.3
+     - 58.5
+     - 275.4
+     - 37.1
+     - 27.7
+   * - ``clk_half`` to ``clk_qtr``
+     - 1055.3
+     - 193.2
+     - 39.4 (estimate)
+     - 1369.8
+     - 83.8
+     - 26.2 (estimate)
+   * - ``clk_qtr`` to ``clk_half``
+     - 1226.8 (estimate)
+     - 134.1 (estimate)
+     - 37.6 (estimate)
+     - 1346.6
+     - 30.2 (estimate)
+     - 24.5 (estimate)
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table:: Insertion delay in ps from the clock port, top with its lanes
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Sinks
+     - Count
+     - SS min / mean / max
+     - FF min / mean / max
+     - Limit at SS
+   * - ``clk_fast``
+     - func
+     - top
+     - 747
+     - 294.3 / 311.9 / 330.7
+     - 219.8 / 234.4 / 250.9
+     - 350
+   * - ``clk_fast``
+     - func
+     - lane
+     - 9048
+     - 358.5 / 366.0 / 375.1
+     - 245.6 / 252.2 / 260.1
+     - 600
+   * - ``clk_half``
+     - func
+     - top
+     - 950
+     - 299.8 / 317.9 / 344.8
+     - 228.0 / 245.4 / 270.9
+     - 420
+   * - ``clk_half``
+     - func
+     - sram
+     - 4
+     - 290.7 / 293.0 / 295.7 (estimate)
+     - 215.4 / 218.3 / 219.3 (estimate)
+     - 420
+   * - ``clk_qtr``
+     - func
+     - top
+     - 1521
+     - 309.9 / 331.7 / 353.7
+     - 228.8 / 247.5 / 270.4
+     - 420
+   * - ``clk_qtr``
+     - func
+     - sram
+     - 4
+     - 278.7 / 280.6 / 283.4 (estimate)
+     - 206.7 / 208.4 / 211.3 (estimate)
+     - 420
+   * - ``scan_clk``
+     - shift
+     - top
+     - 3218
+     - 292.9 / 321.7 / 352.3
+     - 218.5 / 242.6 / 269.6
+     - -
+   * - ``scan_clk``
+     - shift
+     - sram
+     - 8
+     - 277.3 / 285.4 / 294.3 (estimate)
+     - 205.4 / 212.1 / 218.0 (estimate)
+     - -
+   * - ``scan_clk``
+     - shift
+     - lane
+     - 9048
+     - 357.1 / 364.6 / 373.8
+     - 244.3 / 250.9 / 258.9
+     - -
+
+.. list-table:: Skew in ps over every sink of each clock, top with its lanes
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Sinks
+     - SS
+     - FF
+     - Limit at SS
+   * - ``clk_fast``
+     - func
+     - 9795
+     - 80.8
+     - 40.4
+     - 100
+   * - ``clk_half``
+     - func
+     - 954
+     - 54.1 (estimate)
+     - 55.5 (estimate)
+     - 100
+   * - ``clk_qtr``
+     - func
+     - 1525
+     - 75.0 (estimate)
+     - 63.7 (estimate)
+     - 100
+   * - ``scan_clk``
+     - shift
+     - 12274
+     - 96.4 (estimate)
+     - 64.2 (estimate)
+     - 100
+
+.. list-table:: Insertion delay in ps from the clock port, lane alone
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Sinks
+     - Count
+     - SS min / mean / max
+     - FF min / mean / max
+     - Limit at SS
+   * - ``clk_fast``
+     - func
+     - lane
+     - 1131
+     - 123.3 / 128.2 / 134.8
+     - 70.4 / 74.5 / 80.1
+     - 600
+   * - ``clk_fast``
+     - shift
+     - lane
+     - 1131
+     - 123.3 / 128.2 / 134.8
+     - 70.4 / 74.5 / 80.1
+     - 600
+
+.. list-table:: Skew in ps over every sink of each clock, lane alone
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Sinks
+     - SS
+     - FF
+     - Limit at SS
+   * - ``clk_fast``
+     - func
+     - 1131
+     - 11.5
+     - 9.7
+     - 100
+   * - ``clk_fast``
+     - shift
+     - 1131
+     - 11.5
+     - 9.7
+     - 100
+
+.. list-table:: clk_fast insertion delay in ps at each lane's registers, function mode
+   :header-rows: 1
+
+   * - Lane
+     - Registers
+     - SS min / mean / max
+     - SS spread
+     - FF min / mean / max
+     - FF spread
+   * - ``u_lane_xi0``
+     - 1131
+     - 362.8 / 367.8 / 374.4
+     - 11.6
+     - 250.0 / 254.2 / 259.8
+     - 9.7
+   * - ``u_lane_xi1``
+     - 1131
+     - 362.8 / 367.8 / 374.4
+     - 11.6
+     - 250.0 / 254.2 / 259.8
+     - 9.7
+   * - ``u_lane_xq0``
+     - 1131
+     - 363.6 / 368.5 / 375.1
+     - 11.6
+     - 250.4 / 254.6 / 260.1
+     - 9.7
+   * - ``u_lane_xq1``
+     - 1131
+     - 363.5 / 368.4 / 375.0
+     - 11.5
+     - 250.3 / 254.5 / 260.0
+     - 9.7
+   * - ``u_lane_yi0``
+     - 1131
+     - 359.2 / 364.1 / 370.7
+     - 11.6
+     - 246.0 / 250.2 / 255.7
+     - 9.7
+   * - ``u_lane_yi1``
+     - 1131
+     - 359.5 / 364.4 / 371.0
+     - 11.5
+     - 246.3 / 250.5 / 256.1
+     - 9.7
+   * - ``u_lane_yq0``
+     - 1131
+     - 358.6 / 363.5 / 370.1
+     - 11.6
+     - 245.6 / 249.7 / 255.3
+     - 9.7
+   * - ``u_lane_yq1``
+     - 1131
+     - 358.5 / 363.5 / 370.1
+     - 11.5
+     - 245.6 / 249.7 / 255.3
+     - 9.7
+
+Idle power
+~~~~~~~~~~
+
+.. list-table:: Standard-cell power in mW at full load and idle, and the SRAMs apart
+   :header-rows: 1
+
+   * - Part
+     - Copies
+     - Full load
+     - Idle
+     - Idle %
+   * - ``txeq_lane``, standard cells
+     - 8
+     - 6.5269
+     - 0.0040
+     - 0.06
+   * - ``txeq``, own standard cells (estimate)
+     - 1
+     - 8.8520
+     - 2.8982
+     - 32.74
+   * - Block, standard cells (estimate)
+     - 
+     - 61.0669
+     - 2.9306
+     - 4.80
+   * - SRAMs, apart (estimate)
+     - 8
+     - 9.1012
+     - 3.7212
+     - 40.89
+
+The idle ratio is 4.80 % of the full-load standard-cell power (limit 15 %), at TT in the func mode. Full load is the bench's workload test (``test=workload``) from 412 to 2812 ns, and idle is its squelched test (``test=idle``) from 556 to 2956 ns, both on the same layout. Each lane copy counts with the lane's own runs. The SRAMs are left out of the ratio and shown apart. Their power is what the ``fakeram`` Liberty views state at their one typical corner, and the loads that the top's cells drive at the SRAM pins come from the same views, so these figures and the ratio are estimates.
+
+On the same bench, the input-to-output latency is 6 ``clk_fast`` cycles, with a spread of 0 cycles between the lanes.
+
+.. End of the generated figures.
 
 Scan
 ----
 
 The block has 40 chains on its north edge. Chains 0 to 31 are the lanes' own, four for each lane in the order ``u_lane_xi0``, ``u_lane_xi1``, ``u_lane_xq0``, ``u_lane_xq1``, ``u_lane_yi0``, ``u_lane_yi1``, ``u_lane_yq0``, ``u_lane_yq1``. Chains 32 to 39 are the top's. Shift with ``test_mode`` and ``scan_en`` high and ``scan_clk`` at up to 200 MHz. The scan flip-flops have an inverting output only, so a chain inverts a pattern once for every stage, and the chain report gives each chain's length and polarity.
+
+What remains for the integrator
+-------------------------------
+
+No scan patterns are handed over. Generate them from the hand-off netlist, with each chain's length and polarity from the chain report. The static IR drop was analysed with the block's own bumps as ideal feed points, so check it again at the chip's bumps with the package and the neighbouring blocks. Replace the ``fakeram`` SRAMs by the real memories' views, with timing at every corner and a layout, and time, analyse and verify the block again with them, since every figure marked as an estimate rests on the ``fakeram`` views.
