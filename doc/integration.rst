@@ -108,7 +108,7 @@ The released set is built by one run from a clean checkout, named here and in it
 * release run: to be filled by the release
 * commit: to be filled by the release
 
-``make handoff`` and ``make handoff-check`` were run on copies of the build folders of runs top_eco_signoff (commit fcd348a, top) and lane_signoff (lane), not on a release build.
+``make handoff`` and ``make handoff-check`` were run on copies of the build folders of runs top_eco_signoff (commit fcd348a, top) and lane_signoff (lane), not on a release build. The digests of both GDS files in that collection equal the GDS inputs that the sign-off report of run top_eco_signoff records. Run ``make handoff-check`` after ``make handoff`` to confirm that the SDC views read on their own.
 
 Reading the SDC views
 ---------------------
