@@ -131,10 +131,15 @@ puts [format "clock tree: root mux %s below the clock pin at %.2f um, %d gates" 
 ## Place the root mux and the gates
 
 # Take the root mux and the gates in SLVT, as the trunk
-# Synthesis keeps their wrappers in RVT, the flavour it maps to.
+# Synthesis keeps their wrappers in RVT, the flavour it maps to. Each lane gate drives two lanes'
+# clock pins, about 11 fF against 3 fF behind the other gates, so it gets a stronger cell.
 $mux swapMaster [find_master $::env(MUX_CELL)]
 dict for {gate key} $gates {
-  $gate swapMaster [find_master $::env(GATE_CELL)]
+  if {[lindex $key 0] eq "lane"} {
+    $gate swapMaster [find_master $::env(LANE_GATE_CELL)]
+  } else {
+    $gate swapMaster [find_master $::env(GATE_CELL)]
+  }
 }
 
 # Put the root mux and its select inverter under the clock pin

@@ -81,6 +81,7 @@ TOP_MUX_CELL := AO22x2_ASAP7_75t_SL
 # A register more than this from the middle of its branch's registers is moved to them.
 TOP_STRAY_UM := 60
 TOP_GATE_CELL := ICGx2_ASAP7_75t_SL
+TOP_LANE_GATE_CELL := ICGx4_ASAP7_75t_SL
 TOP_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 TOP_BRANCH_BUFFER := BUFx16f_ASAP7_75t_SL
 # Below each branch buffer, a leaf buffer drives each group of up to 32 registers within 40 um.
