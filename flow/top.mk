@@ -79,6 +79,9 @@ TOP_ECO_CLEAR_UM := 0
 # The router's iterations in each round of the ECO's route, and the rounds
 TOP_ECO_ROUTE_ITERATIONS := 20
 TOP_ECO_ROUTE_ROUNDS := 3
+# With 1, violations left after the last round send every net to the router again with its guides
+# (the ECO of run top_eco_signoff), which the run's log states; with 0 the stage stops there.
+TOP_ECO_FULL_REROUTE := 1
 TOP_ECO_REPAIR := 1
 $(TOP_DIR)/%: export ECO_SLEW_MARGIN_PCT := $(TOP_ECO_SLEW_MARGIN_PCT)
 $(TOP_DIR)/%: export ECO_HOLD_MARGIN_PS := $(TOP_ECO_HOLD_MARGIN_PS)
@@ -86,6 +89,7 @@ $(TOP_DIR)/%: export ECO_CLEAR_UM := $(TOP_ECO_CLEAR_UM)
 $(TOP_DIR)/%: export ECO_ROUTE_ITERATIONS := $(TOP_ECO_ROUTE_ITERATIONS)
 $(TOP_DIR)/%: export ECO_ROUTE_ROUNDS := $(TOP_ECO_ROUTE_ROUNDS)
 $(TOP_DIR)/%: export ECO_REPAIR := $(TOP_ECO_REPAIR)
+$(TOP_DIR)/%: export ECO_FULL_REROUTE := $(TOP_ECO_FULL_REROUTE)
 $(TOP_DIR)/%: export MIN_ROUTING_LAYER := $(TOP_MIN_ROUTING_LAYER)
 $(TOP_DIR)/%: export MIN_CLK_ROUTING_LAYER := $(TOP_MIN_CLK_ROUTING_LAYER)
 $(TOP_DIR)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
@@ -271,7 +275,7 @@ $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef FORCE
 	  $(SCRIPTS_DIR)/top_eco.tcl $(SCRIPTS_DIR)/top_eco_route.tcl $(TOP_SETTINGS) -- \
 	  ECO_SLEW_MARGIN_PCT=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
 	  ECO_CLEAR_UM=$(TOP_ECO_CLEAR_UM) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
-	  ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_REPAIR=$(TOP_ECO_REPAIR)
+	  ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE)
 
 # Each route round that leaves violations destroys the wires of the nets that the router names.
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp

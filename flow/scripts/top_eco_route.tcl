@@ -85,11 +85,38 @@ if {$failed} {
   }
 }
 
-# Destroy the named nets' wires for the next round, or stop after the last
+# After the last incremental round, route every signal and clock net again with the guides kept,
+# as the route stage does, when ECO_FULL_REROUTE is 1; else stop
 if {$round >= $last_round} {
-  write_db $::env(STAGE_DIR)/eco_violations.odb
-  error "eco_route: violations left after round $round, see $drc_report and eco_violations.odb"
+  if {!$::env(ECO_FULL_REROUTE)} {
+    write_db $::env(STAGE_DIR)/eco_violations.odb
+    error "eco_route: violations left after round $round, see $drc_report and eco_violations.odb"
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco_route: incremental rounds left violations, full reroute: $destroyed wires destroyed"
+  set drc_report $::env(REPORT_DIR)/eco_drc_full.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  set report [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  puts "eco_route: full reroute left $violations router violations"
+  if {$violations} {
+    write_db $::env(STAGE_DIR)/eco_violations.odb
+    error "eco_route: violations left after the full reroute, see $drc_report and eco_violations.odb"
+  }
+  check_antennas
+  write_db $::env(STAGE_DIR)/eco.odb
+  exit
 }
+
+# Destroy the named nets' wires for the next round
 set destroyed {}
 foreach name [dict keys $named] {
   set net [$block findNet $name]
