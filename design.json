@@ -30,7 +30,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 5.0,
    "target_ns": 5.0
   }
  ],
@@ -74,7 +74,8 @@
    "+test=taps",
    "+test=capture",
    "+test=packets",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=scan_clock"
   ]
  },
  "spec": "doc/specification.rst",

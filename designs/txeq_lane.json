@@ -59,7 +59,8 @@
    "+test=taps",
    "+test=capture",
    "+test=packets",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=scan_clock"
   ]
  },
  "spec": "doc/specification.rst",

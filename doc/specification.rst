@@ -137,6 +137,8 @@ Clock tree structure
 
 ``clk_fast`` and ``scan_clk`` meet in the root mux (``txeq_clock_mux``), which selects ``scan_clk`` while ``test_mode`` is high. The mux drives an ungated trunk, and every register and SRAM clock pin is behind exactly one clock gate (``txeq_clock_gate``, an ICG cell) where its branch leaves the trunk. The gate's test enable is ``test_mode``, so in scan shift every branch is open. No gate has its enable tied high, because a timer passes no edge through such a gate. A branch that is always on takes its enable from a register.
 
+The test enable does not depend on ``scan_en``, so every branch is also open while ``test_mode`` is high and ``scan_en`` is low. The block then runs its function on ``scan_clk``, and every register, the divided domains included, is clocked on every edge. The divide counter still steps on each edge, and the gearbox sends window 0 of the word taken on an edge after which ``sync_phase_o`` is odd and window 1 of the word taken on the next edge, so the source must hold each word over those two edges. The latency is then 6 ``scan_clk`` cycles.
+
 A divided branch gate is also the divider. Its enable is the branch enable combined with the divide counter's phase, so a ``clk_half`` gate passes one ``clk_fast`` pulse in two and a ``clk_qtr`` gate one in four. Divided branches thereby have the same cell depth as ``clk_fast`` branches, and their insertion delay matches without padding. Each divided clock has a 25% or 12.5% duty cycle, which is harmless because every register uses the rising edge.
 
 In the layout, the root mux sits under the clock pin on the north edge, and a buffer beside it drives the spine on M7 to the die centre. Two leg buffers there drive equal legs to the gaps north and south of the middle rows, and a cluster buffer in each gap drives the gates in the lane channels of the two rows beside it. Each gate drives a branch buffer beside it, which drives one leaf buffer for every group of up to 32 registers within 40 um, placed at the group's middle. A lane gate drives its two lanes' clock pins itself, since the lane's own tree follows. An SRAM hangs on its gate through a buffer beside the gate and one beside its clock pin, so that it is clocked ahead of the registers that feed it, because its inputs need 50 ps of hold. Pad buffers after the faster gates bring the trees below the gates to within a few ps of the slowest, which is the lanes' own. The clock path from the mux to the leaf buffers is SLVT.

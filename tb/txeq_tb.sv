@@ -19,6 +19,9 @@ module txeq_tb;
   localparam int FIRST_DIVIDED_EDGE = 4;
   localparam int REPHASE_CYCLES = 8;
 
+  // Scan clock, 200 MHz
+  localparam real SCAN_PERIOD_NS = 5.0;
+
   // Packet port, in clk_fast edges from the edge that takes the command
   localparam int STATUS_HEADER_EDGE = 4;
   localparam int READ_HEADER_EDGE = 8;
@@ -173,6 +176,11 @@ module txeq_tb;
   longint       cycle = 0;
   longint       cycle_limit = 20000;
   event         tick;
+
+  // Root mux on scan_clk
+  bit           on_scan_clock = 1'b0;
+  realtime      scan_rise_ns = 0.0;
+  longint       scan_checks = 0;
 
   // Divided clock phase
   bit           phase_known = 1'b0;
@@ -1069,7 +1077,10 @@ module txeq_tb;
       @(posedge clk_fast);
       cycle++;
       #(period_ns / 4.0);
-      if (!failed) begin
+
+      // Stop the clk_fast model while the root mux selects scan_clk, and keep only the watchdog
+      if (!failed && on_scan_clock && cycle > cycle_limit) fail($sformatf("watchdog, run still going after %0d cycles", cycle_limit));
+      if (!failed && !on_scan_clock) begin
         observe_phase();
         run_packet_port();
         record_edge();
@@ -2010,8 +2021,7 @@ module txeq_tb;
     status();
   endtask
 
-  task automatic run_vectors();
-    power_up();
+  task automatic read_vectors();
     foreach (vector_taps[index]) vector_taps[index] = '0;
     foreach (vector_in[index]) vector_in[index] = '0;
     foreach (vector_out[index]) vector_out[index] = '0;
@@ -2021,6 +2031,11 @@ module txeq_tb;
     check(vector_taps[TRIBUTARIES - 1] != '0 && vector_taps[TRIBUTARIES] == '0, "vectors_taps.hex is missing or has the wrong length");
     check(vector_in[VECTOR_WORDS - 1] != '0 && vector_in[VECTOR_WORDS] == '0, "vectors_in.hex is missing or has the wrong length");
     check(vector_out[VECTOR_WORDS - 1] != '0 && vector_out[VECTOR_WORDS] == '0, "vectors_out.hex is missing or has the wrong length");
+  endtask
+
+  task automatic run_vectors();
+    power_up();
+    read_vectors();
 
     $display("phase: load the vector tap set");
     for (int tributary = 0; tributary < TRIBUTARIES; tributary++) tap_write(tributary, VECTOR_SET, vector_taps[tributary]);
@@ -2037,6 +2052,98 @@ module txeq_tb;
     check(vector_checks == 2 * VECTOR_WORDS, $sformatf("%0d vector output cycles compared, expected %0d", vector_checks,
                                                        2 * VECTOR_WORDS));
     status();
+  endtask
+
+  // Take every port change of dac_o as a register output, which must follow a scan_clk rising edge
+  always @(posedge scan_clk) scan_rise_ns = $realtime;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_scan_timing
+    always @(dac_o[lane]) begin
+      if (on_scan_clock && !failed)
+        check($realtime == scan_rise_ns, $sformatf("dac lane %0d changed at %0.3f ns, %0.3f ns after the last scan_clk rising edge",
+                                                   lane, $realtime, $realtime - scan_rise_ns));
+    end
+  end
+
+  task automatic run_scan_clock();
+    dac_set_t expected [longint];
+    dac_set_t shown;
+    dac_set_t held;
+    int next_word;
+    longint scan_edge;
+    longint last_due;
+
+    power_up();
+    read_vectors();
+
+    $display("phase: load the vector tap set on clk_fast");
+    for (int tributary = 0; tributary < TRIBUTARIES; tributary++) tap_write(tributary, VECTOR_SET, vector_taps[tributary]);
+    load_and_switch(VECTOR_SET);
+    squelch(1'b0);
+    sample_mode = SAMPLES_RANDOM;
+    wait_cycles(60);
+    sample_mode = SAMPLES_OFF;
+    wait_cycles(20);
+
+    // Switch the root mux while clk_fast and scan_clk are both low, so that no gate sees a partial pulse.
+    // clk_fast keeps running, and the block must not follow it.
+    $display("phase: test_mode set with scan_en low, block on scan_clk at %0.1f ns, clk_fast left running", SCAN_PERIOD_NS);
+    @(negedge clk_fast);
+    #(period_ns / 8.0);
+    on_scan_clock = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    smp_valid_i = 1'b0;
+    fork
+      forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    join_none
+
+    // Every gate is open in test_mode, so the input stage takes a word on every edge. The gearbox still sends
+    // window 0 and window 1 on the edges after a counter step to an odd value, and each word is held over
+    // the two edges whose windows the lanes take.
+    next_word = 0;
+    last_due = 0;
+    scan_edge = 0;
+    while (next_word < VECTOR_WORDS || scan_edge <= last_due + 4) begin
+      @(posedge scan_clk);
+      scan_edge++;
+      #(SCAN_PERIOD_NS / 4.0);
+
+      // Check the outputs a quarter period after the edge
+      foreach (dac_o[lane]) shown[lane] = dac_o[lane];
+      held = '0;
+      if (expected.exists(scan_edge)) begin
+        held = expected[scan_edge];
+        scan_checks++;
+      end
+      foreach (dac_o[lane])
+        check(shown[lane] == held[lane], $sformatf("dac lane %0d is %08h at scan_clk edge %0d, expected %08h", lane, shown[lane],
+                                                   scan_edge, held[lane]));
+
+      // Offer the next vector word ahead of an edge that follows an even counter value
+      if (!sync_phase_o[0]) begin
+        smp_valid_i = next_word < VECTOR_WORDS;
+        for (int tributary = 0; tributary < TRIBUTARIES; tributary++)
+          smp_i[tributary] = smp_valid_i ? vector_in[next_word][WORD_BITS * tributary +: WORD_BITS] : draw.word();
+        if (smp_valid_i) begin
+          for (int window = 0; window < 2; window++) begin
+            foreach (dac_o[lane]) held[lane] = vector_out[next_word][DAC_BITS * (LANES * window + lane) +: DAC_BITS];
+            expected[scan_edge + 1 + OUTPUT_LATENCY + window] = held;
+          end
+          last_due = scan_edge + 2 + OUTPUT_LATENCY;
+          next_word++;
+        end
+      end
+
+      // Check again just before the next rising edge, after the falling one
+      #(SCAN_PERIOD_NS / 2.0);
+      foreach (dac_o[lane])
+        check(dac_o[lane] == shown[lane], $sformatf("dac lane %0d changed between scan_clk rising edges %0d and %0d", lane,
+                                                    scan_edge, scan_edge + 1));
+    end
+    $display("  %0d scan_clk edges, %0d vector words, %0d output cycles compared", scan_edge, next_word, scan_checks);
+    check(scan_checks == 2 * VECTOR_WORDS, $sformatf("%0d vector output cycles compared on scan_clk, expected %0d", scan_checks,
+                                                     2 * VECTOR_WORDS));
   endtask
 
   // Run selection
@@ -2069,6 +2176,7 @@ module txeq_tb;
       end
       "packets": run_packets();
       "vectors": run_vectors();
+      "scan_clock": run_scan_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_packets();
