@@ -7,7 +7,7 @@ SIM_TIMEOUT ?= 600
 SIM_LANE_ODB ?= $(firstword $(wildcard $(LANE_DIR)/final.odb) $(LANE_DIR)/placed.odb)
 SIM_TOP_ODB ?= $(firstword $(wildcard $(TOP_DIR)/final.odb) $(TOP_DIR)/placed.odb)
 
-.PHONY: sim-reset sim-scan-lane sim-scan-top sims-bad
+.PHONY: sim-reset sim-scan-lane sim-scan-top sims-bad sim-probes sim-probes-bad
 
 $(SIMS_DIR):
 	@mkdir -p $@
@@ -50,3 +50,35 @@ sims-bad: | $(SIMS_DIR)
 	$(call expect_failure,$(SIMS_BAD)/scan.log,^ +[0-9]+ .*FAIL .*pattern comes out,$(PYTHON) scripts/sim_scan.py \
 	  --netlist $(SIMS_BAD)/lane_swapped.v --out $(SIMS_BAD)/scan --timeout $(SIM_TIMEOUT))
 	@echo "sims-bad: both bad inputs failed as expected"
+
+## Testbench with the lane probes, which reach into the lane instances
+
+sim-probes: | $(SIMS_DIR)
+	$(PYTHON) scripts/sim_probes.py --out $(SIMS_DIR)/probes --jobs $(THREADS) 2>&1 | tee $(SIMS_DIR)/probes.log
+
+## Bad inputs of the lane probes, each an RTL copy with one fault planted
+
+PROBES_BAD := $(SIMS_DIR)/probes_bad
+
+sim-probes-bad: | $(SIMS_DIR)
+	rm -rf $(PROBES_BAD) && mkdir -p $(PROBES_BAD)
+	@echo "== lane YQ branch gate with its test enable inverted"
+	mkdir -p $(PROBES_BAD)/gate_open && cp rtl/*.sv $(PROBES_BAD)/gate_open/
+	sed -f tests/cases/probe_lane_gate_open.sed rtl/txeq_clock_gen.sv > $(PROBES_BAD)/gate_open/txeq_clock_gen.sv
+	! cmp -s rtl/txeq_clock_gen.sv $(PROBES_BAD)/gate_open/txeq_clock_gen.sv
+	$(call expect_failure,$(PROBES_BAD)/gate_open.log,BENCH FAIL lane 6 clock has an edge,$(PYTHON) scripts/sim_probes.py \
+	  --rtl $(PROBES_BAD)/gate_open --out $(PROBES_BAD)/gate_open/run --tests idle --jobs $(THREADS))
+	@echo "== lane branch enables stuck high"
+	mkdir -p $(PROBES_BAD)/enable_stuck && cp rtl/*.sv $(PROBES_BAD)/enable_stuck/
+	sed -f tests/cases/probe_lane_enable_stuck.sed rtl/txeq_clock_gen.sv > $(PROBES_BAD)/enable_stuck/txeq_clock_gen.sv
+	! cmp -s rtl/txeq_clock_gen.sv $(PROBES_BAD)/enable_stuck/txeq_clock_gen.sv
+	$(call expect_failure,$(PROBES_BAD)/enable_stuck.log,BENCH FAIL lane 0 clock has an edge,$(PYTHON) scripts/sim_probes.py \
+	  --rtl $(PROBES_BAD)/enable_stuck --out $(PROBES_BAD)/enable_stuck/run --tests idle --jobs $(THREADS))
+	@echo "== lane output register without its reset"
+	mkdir -p $(PROBES_BAD)/output_reset && cp rtl/*.sv $(PROBES_BAD)/output_reset/
+	sed -f tests/cases/probe_lane_output_reset.sed rtl/txeq_lane.sv > $(PROBES_BAD)/output_reset/txeq_lane.sv
+	! cmp -s rtl/txeq_lane.sv $(PROBES_BAD)/output_reset/txeq_lane.sv
+	$(call expect_failure,$(PROBES_BAD)/output_reset.log,BENCH FAIL lane [0-9] dac_o is [0-9a-f]+ in reset,$(PYTHON) \
+	  scripts/sim_probes.py --rtl $(PROBES_BAD)/output_reset --out $(PROBES_BAD)/output_reset/run --tests reset_fast \
+	  --jobs $(THREADS))
+	@echo "sim-probes-bad: all three bad inputs failed as expected"

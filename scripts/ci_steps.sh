@@ -50,6 +50,9 @@ signoff_step lane_early run signoff/txeq_lane.toml --early build/txeq_lane/gpl.o
 step top_synth make top-synth THREADS="$threads"
 signoff_step top_early run signoff/txeq.toml --early build/txeq/synth.v -j "$threads" --out build/ci/early_top
 
+# Lane probes of the testbench on their own bad inputs
+step probes_bad make sim-probes-bad THREADS="$threads"
+
 # Floorplan and scan targets, and the check's own bad inputs
 step targets make check-targets-lane
 step targets_bad make check-targets-bad

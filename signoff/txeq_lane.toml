@@ -49,6 +49,32 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# Lane probe build of the top's testbench
+# It reaches into the lane instances, which only this level keeps whole in its mutant runs, so it checks the
+# lane's dac_o and dac_valid_o through and after its reset, which the top masks. It does not count at a release.
+[[extra_bench]]
+top = "txeq_tb"
+files = [
+  "rtl/txeq.sv",
+  "rtl/txeq_capture_control.sv",
+  "rtl/txeq_capture_ram.sv",
+  "rtl/txeq_clock_gate.sv",
+  "rtl/txeq_clock_gen.sv",
+  "rtl/txeq_clock_mux.sv",
+  "rtl/txeq_gearbox.sv",
+  "rtl/txeq_input_stage.sv",
+  "rtl/txeq_output_stage.sv",
+  "rtl/txeq_packet_port.sv",
+  "rtl/txeq_reset_control.sv",
+  "rtl/txeq_reset_sync.sv",
+  "rtl/txeq_switch_strobe.sv",
+  "rtl/txeq_tap_ram.sv",
+  "rtl/txeq_tap_store.sv",
+  "tb/txeq_tb.sv",
+]
+defines = ["TXEQ_LANE_PROBES"]
+plusargs = ["+test=idle", "+test=reset_fast", "+test=taps"]
+
 # Reserved bits of the tap set
 [[allow]]
 what = "unread_input"

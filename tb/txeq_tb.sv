@@ -152,6 +152,51 @@ module txeq_tb;
     .dac_yq1_o       (dac_o[7])
   );
 
+  // Lane ports
+  // Only the probe build reaches into the lane instances, because the design's own bench must keep to
+  // the top's ports. The top masks a lane's dac_o during its reset, and the lane clocks are internal.
+`ifdef TXEQ_LANE_PROBES
+  localparam bit LANE_PROBES = 1'b1;
+`else
+  localparam bit LANE_PROBES = 1'b0;
+`endif
+
+  logic [LANES-1:0]               lane_clock;
+  logic [LANES-1:0]               lane_reset_n;
+  logic [LANES-1:0]               lane_window_valid;
+  logic [LANES-1:0]               lane_load;
+  logic [LANES-1:0]               lane_switch;
+  logic [LANES-1:0][DAC_BITS-1:0] lane_dac;
+  logic [LANES-1:0]               lane_dac_valid;
+
+`ifdef TXEQ_LANE_PROBES
+`define TXEQ_LANE_PORTS(index, name) \
+  assign lane_clock[index] = dut.name.clk_fast; \
+  assign lane_reset_n[index] = dut.name.rst_n; \
+  assign lane_window_valid[index] = dut.name.win_valid_i; \
+  assign lane_load[index] = dut.name.tap_load_i; \
+  assign lane_switch[index] = dut.name.tap_switch_i; \
+  assign lane_dac[index] = dut.name.dac_o; \
+  assign lane_dac_valid[index] = dut.name.dac_valid_o;
+
+  `TXEQ_LANE_PORTS(0, u_lane_xi0)
+  `TXEQ_LANE_PORTS(1, u_lane_xi1)
+  `TXEQ_LANE_PORTS(2, u_lane_xq0)
+  `TXEQ_LANE_PORTS(3, u_lane_xq1)
+  `TXEQ_LANE_PORTS(4, u_lane_yi0)
+  `TXEQ_LANE_PORTS(5, u_lane_yi1)
+  `TXEQ_LANE_PORTS(6, u_lane_yq0)
+  `TXEQ_LANE_PORTS(7, u_lane_yq1)
+`else
+  assign lane_clock = '0;
+  assign lane_reset_n = '0;
+  assign lane_window_valid = '0;
+  assign lane_load = '0;
+  assign lane_switch = '0;
+  assign lane_dac = '0;
+  assign lane_dac_valid = '0;
+`endif
+
   // Clocks and power-up reset
   real period_ns = 1.0;
 
@@ -181,6 +226,30 @@ module txeq_tb;
   bit           on_scan_clock = 1'b0;
   realtime      scan_rise_ns = 0.0;
   longint       scan_checks = 0;
+
+  // Each lane's reset and valid registers, stepped on the lane's own clock edges
+  typedef struct {
+    bit         known;
+    bit         reset_q;
+    bit         cleared;
+    bit         in_reset;
+    longint     last_edge;
+    logic [3:0] valid_q;
+    bit         switch_q;
+    bit         loaded;
+    bit         zero_taps;
+    bit         reset_n;
+    bit         window_valid;
+    bit         load;
+    bit         switch_in;
+    int         edges_seen;
+  } lane_model_t;
+
+  lane_model_t  lane_model [LANES];
+  int           lane_edges [LANES];
+  longint       lanes_still_from = NEVER;
+  longint       lane_checks = 0;
+  longint       lane_resets = 0;
 
   // Divided clock phase
   bit           phase_known = 1'b0;
@@ -1046,6 +1115,66 @@ module txeq_tb;
     drive_tag[slot(cycle + 1)] = drive_tag_now;
   endfunction
 
+  // Lane ports
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_clock
+    always @(posedge lane_clock[lane]) lane_edges[lane]++;
+  end
+
+  function automatic void check_lanes();
+    bit stepped;
+    string state;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stepped = lane_edges[lane] != lane_model[lane].edges_seen;
+      lane_model[lane].edges_seen = lane_edges[lane];
+
+      // Check the gated clock stays still while squelched with no work pending
+      if (stepped && cycle >= lanes_still_from)
+        fail($sformatf("lane %0d clock has an edge %0d cycles after squelch, with the branch idle", lane, cycle - squelch_set_edge));
+
+      // Step the lane's registers with the port values from before its edge
+      if (stepped) begin
+        lane_model[lane].last_edge = cycle;
+        if (lane_model[lane].known && !lane_model[lane].reset_q) begin
+          if (!lane_model[lane].in_reset) lane_resets++;
+          lane_model[lane].in_reset = 1'b1;
+          lane_model[lane].cleared = 1'b1;
+          lane_model[lane].valid_q = '0;
+          lane_model[lane].switch_q = 1'b0;
+          lane_model[lane].loaded = 1'b0;
+          lane_model[lane].zero_taps = 1'b1;
+        end else begin
+          lane_model[lane].in_reset = 1'b0;
+          lane_model[lane].valid_q = {lane_model[lane].valid_q[2:0], lane_model[lane].window_valid};
+          if (lane_model[lane].switch_q && lane_model[lane].loaded) lane_model[lane].zero_taps = 1'b0;
+          if (lane_model[lane].load) lane_model[lane].loaded = 1'b1;
+          lane_model[lane].switch_q = lane_model[lane].switch_in;
+        end
+        lane_model[lane].reset_q = lane_model[lane].reset_n;
+        if (!lane_model[lane].reset_n) lane_model[lane].known = 1'b1;
+      end
+
+      // Check dac_valid_o and, until a loaded set is switched in, dac_o
+      if (lane_model[lane].cleared) begin
+        if (lane_model[lane].in_reset) state = "in reset";
+        else state = "after reset";
+        lane_checks++;
+        check(lane_dac_valid[lane] == lane_model[lane].valid_q[3],
+              $sformatf("lane %0d dac_valid_o is %0b %s, expected %0b", lane, lane_dac_valid[lane], state,
+                        lane_model[lane].valid_q[3]));
+        if (lane_model[lane].zero_taps)
+          check(lane_dac[lane] == '0, $sformatf("lane %0d dac_o is %08h %s with the cleared taps, expected 0", lane,
+                                                lane_dac[lane], state));
+      end
+
+      // Keep the ports for the lane's next edge
+      lane_model[lane].reset_n = lane_reset_n[lane];
+      lane_model[lane].window_valid = lane_window_valid[lane];
+      lane_model[lane].load = lane_load[lane];
+      lane_model[lane].switch_in = lane_switch[lane];
+    end
+  endfunction
+
   // Bench engine, a quarter period after every clk_fast edge
 
   initial begin
@@ -1072,6 +1201,11 @@ module txeq_tb;
       store[tributary][set] = '0;
     end
     foreach (capture_known[entry]) capture_known[entry] = 1'b0;
+    foreach (lane_model[lane]) begin
+      lane_model[lane] = '{default: '0};
+      lane_model[lane].reset_n = 1'b1;
+      lane_edges[lane] = 0;
+    end
     change_sets(-NEVER, -NEVER, '0);
     forever begin
       @(posedge clk_fast);
@@ -1086,6 +1220,7 @@ module txeq_tb;
         record_edge();
         decide_take();
         check_outputs();
+        if (LANE_PROBES) check_lanes();
         drive_samples();
         sync_i = sync_edges.size() > 0 && cycle + 1 == sync_edges[0];
         ready_previous = pkt_in_ready_o;
@@ -1448,18 +1583,32 @@ module txeq_tb;
 
   task automatic run_idle();
     real start_ns;
+    int lane_edges_before [LANES];
     power_up();
     $display("phase: load, switch and unsquelch");
     start_traffic(9);
     wait_cycles(100);
 
-    // Closed branch gates only save power. A gate left open would give the same port values, so this phase
-    // cannot tell whether the lane, gear, output, input and capture gates closed.
+    // Closed branch gates only save power. A gate left open gives the same port values, so only the probe
+    // build can tell whether the lane gates closed, and the gear, output, input and capture gates go unchecked.
     $display("phase: squelched with words arriving");
+    foreach (lane_edges[lane]) lane_edges_before[lane] = lane_edges[lane];
     squelch(1'b1);
+    if (LANE_PROBES) begin
+      lanes_still_from = squelch_set_edge + DRAIN_LAST_EDGE + 1;
+      check(cycle < lanes_still_from, "the lane clock check starts late");
+      $display("  lane clocks must stay still from edge %0d, %0d edges after the squelch bit was set", lanes_still_from,
+               DRAIN_LAST_EDGE + 1);
+    end
     wait_cycles(64);
     start_ns = $realtime;
     wait_cycles(2400);
+    if (LANE_PROBES) begin
+      foreach (lane_edges[lane])
+        check(lane_edges_before[lane] > 100, $sformatf("lane %0d clock had %0d edges in traffic", lane, lane_edges_before[lane]));
+      $display("  lane clocks: %0d edges up to squelch, the last %0d edges after it, none in the %0d cycles from edge %0d",
+               lane_edges_before[0], lane_model[0].last_edge - squelch_set_edge, cycle - lanes_still_from + 1, lanes_still_from);
+    end
     $display("FIGURE idle_start_ns %0d", longint'(start_ns));
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     status();
@@ -2184,6 +2333,7 @@ module txeq_tb;
     if (!failed) begin
       $display("%0d checks, %0d output cycles (%0d strict, %0d relaxed), %0d packets, %0d response words, %0d switches",
                checks, output_checks, strict_cycles, relaxed_cycles, packets_taken, responses_taken, switches_seen);
+      if (LANE_PROBES) $display("lane ports: %0d checks over %0d lane resets", lane_checks, lane_resets);
       $display("%0d passed, 0 failed", checks);
       $display("BENCH PASS");
       $finish;
