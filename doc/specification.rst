@@ -240,7 +240,7 @@ A transfer is never accepted at a port while the logic behind it is in reset. ``
 Squelch
 -------
 
-Squelch is the ``CONTROL`` bit of the packet port, set by the quarter-rate reset. The clock generator keeps a ``clk_fast`` copy of it, which is also high while the quarter-rate domain is in reset. While squelched, the output stage drives the squelch code at once, the input stages take no words and capture stops writing. Squelch leaves capture armed, so writing resumes with the first word taken after squelch is left. A drain counter of 24 ``clk_fast`` cycles starts when the copy rises and restarts while the fast domain is in reset. When it expires the branches are idle and the ``lane``, ``gear``, ``output``, ``input`` and ``capture`` gates close. The last edge that these gates pass is the 26th ``clk_fast`` edge after the ``clk_qtr`` edge that sets squelch, and every valid bit in the data path is then low.
+Squelch is the ``CONTROL`` bit of the packet port, set by the quarter-rate reset. The clock generator keeps a ``clk_fast`` copy of it, which is also high while the quarter-rate domain is in reset. The copy follows the second form of that reset, so it rises on the third ``clk_fast`` edge after ``rst_qtr_n`` falls, and the outputs carry the squelch code from the fourth. While squelched, the output stage drives the squelch code at once, the input stages take no words and capture stops writing. Squelch leaves capture armed, so writing resumes with the first word taken after squelch is left. A drain counter of 24 ``clk_fast`` cycles starts when the copy rises and restarts while the fast domain is in reset. When it expires the branches are idle and the ``lane``, ``gear``, ``output``, ``input`` and ``capture`` gates close. The last edge that these gates pass is the 26th ``clk_fast`` edge after the ``clk_qtr`` edge that sets squelch, and every valid bit in the data path is then low.
 
 A branch gate nevertheless opens while its domain's reset is asserted, and while the branch has work in flight: a tap load or switch for the ``lane`` branch, and a capture arm, freeze or read for the ``capture`` branch. Configuration and read-back therefore work while squelched.
 

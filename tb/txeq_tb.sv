@@ -41,8 +41,10 @@ module txeq_tb;
   // Windows where only the reset path bounds the edge, in clk_fast edges after the pin moves
   localparam int FAST_RESET_WINDOW = 16;
   localparam int HALF_RESET_WINDOW = 12;
-  localparam int QTR_RESET_WINDOW = 16;
   localparam int REPHASE_WINDOW = 12;
+
+  // The quarter-rate reset's second form raises the squelch copy on the third edge after the pin falls
+  localparam int QTR_SQUELCH_EDGE = 2;
 
   localparam int OP_NOP = 0;
   localparam int OP_TAP_WRITE = 1;
@@ -1359,7 +1361,7 @@ module txeq_tb;
   function automatic void qtr_reset_asserted();
     qtr_reset_event = 1'b1;
     if (!squelch_model) begin
-      squelch_unknown_until = cycle + QTR_RESET_WINDOW;
+      squelch_unknown_until = cycle + QTR_SQUELCH_EDGE - 1;
       squelch_set_edge = cycle;
     end
     squelch_model = 1'b1;
@@ -1753,6 +1755,18 @@ module txeq_tb;
     status();
     check_no_response();
 
+    $display("phase: quarter reset in traffic at each clk_qtr phase, squelch code from the fourth edge");
+    for (int offset = 0; offset < 4; offset++) begin
+      squelch(1'b0);
+      sample_mode = SAMPLES_RANDOM;
+      wait_cycles(40);
+      while ((cycle - phase_ref) % 4 != offset) @(tick);
+      assert_reset("qtr");
+      wait_cycles(40);
+      release_reset("qtr");
+      status();
+    end
+
     $display("phase: quarter reset while squelched");
     squelch(1'b0);
     wait_cycles(40);
@@ -1862,6 +1876,7 @@ module txeq_tb;
 
   task automatic run_taps();
     logic [TAP_WORD_BITS-1:0] fresh;
+    longint taken;
     power_up();
     for (int set = 30; set < 40; set++) write_set(set, set % 2 == 1);
     load_and_switch(30);
@@ -1915,6 +1930,26 @@ module txeq_tb;
     $display("phase: load and switch after the reset");
     load_and_switch(34);
     wait_cycles(40);
+
+    // Release rst_fast_n four edges after the load is taken, so that the lanes leave reset on the edge
+    // Q1 + 2. Their last two shadow writes, on Q1 + 3 and Q1 + 4, must then take the set.
+    $display("phase: load whose shadow writes straddle the end of a fast reset");
+    assert_reset("fast");
+    wait_cycles(12);
+    taken = load_edge;
+    command(OP_TAP_LOAD, 0, 35);
+    while (load_edge == taken) @(tick);
+    wait_until(load_edge + 4);
+    release_reset("fast");
+    for (int lane = 0; lane < LANES; lane++) shadow[lane] = lane_set(store[lane / 2][35], lane);
+    $display("  load taken at edge %0d, Q1 at %0d, lanes out of reset from edge %0d", load_edge, load_edge + 8,
+             load_edge + 11);
+    wait_packets();
+    command(OP_TAP_SWITCH);
+    wait_packets();
+    wait_cycles(40);
+    check(active_is(shadow), "the set loaded across the end of the reset is not the active one");
+    status();
 
     $display("phase: reserved tap bits and extreme taps");
     fresh = draw.store_word(1'b1);
