@@ -18,3 +18,4 @@ top_eco_tries,cd689e8,txeq,ECO tries on the route of ae39028 (shift hold at FF b
 make_signoff_clean_clone,de80c54,both,make signoff from a clean clone (one go; 11347 s),0.1477,0.000,-0.0071,0,0,78337,20104,top_eco_tries.rst
 top_eco,fcd348a,txeq,ECO on the routed database (eco4; every wire routed again),,,,0,0,,20412,top_eco_tries.rst
 top_eco_signoff,fcd348a,txeq,sign-off (whole run),0.1483,0.000,0.0027,0,0,78337,20412,top_eco_tries.rst
+bench_mutants,fbcf22d,both,bench mutant runs at the default draw and with seed 2,,,,,,,,bench_mutants.rst

@@ -1931,7 +1931,7 @@ module txeq_tb;
     load_and_switch(34);
     wait_cycles(40);
 
-    // Release rst_fast_n four edges after the load is taken, so that the lanes leave reset on the edge
+    // Release rst_fast_n four edges after the load is taken, so that the lanes' last edge in reset is
     // Q1 + 2. Their last two shadow writes, on Q1 + 3 and Q1 + 4, must then take the set.
     $display("phase: load whose shadow writes straddle the end of a fast reset");
     assert_reset("fast");

@@ -34,9 +34,9 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it.
+It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). It takes about three hours on 8 threads: from a clean clone of commit de80c54, with the ECO's repair still off, it ran end to end in one go in 11,347 s (run top_eco_tries), and nine of its ten steps passed, flat timing failing on the miss then listed. The ECO's repair was turned on after that, at commit fcd348a, and the target has not run end to end since. `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and an SDC for each mode) under `build/`. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad check-targets-bad`.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). It takes about three hours on 8 threads: from a clean clone of commit de80c54, with the ECO's repair still off, it ran end to end in one go in 11,347 s (run top_eco_tries), and nine of its ten steps passed, flat timing failing on the miss then listed. The ECO's repair was turned on after that, at commit fcd348a, and the target has not run end to end since. `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and an SDC for each mode) under `build/`. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad`. `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`. `make help` lists the flow's main targets by level and stage. `build/` holds every generated file.
 
@@ -47,7 +47,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 - The one clean `make signoff` that signs the design off has not run. It has not run end to end from a clean checkout since the ECO's repair was turned on (commit fcd348a). The top of run top_eco_signoff was built by make up to the route; its ECO ran with the stage's committed scripts and settings in a scratch folder (`make top-run`), and was copied into the build before make ran fill, GDS and the views.
 - The comment above the root mux and gate swap in `flow/scripts/top_clock_tree.tcl` still says LVT; they are SLVT. It is left so that the built layout's stamps stay valid.
 
-Known weaknesses of the bench, from its mutant runs: no run toggles `scan_clk` or sets `test_mode`, so a mutant that inverts the scan clock at the root mux survives a draw with `--seed 2`, and three survivors of the default draw change only power (a lane branch gate left open) or the lane's output during a reset that the top masks. The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists.
+Known weaknesses of the bench, from its mutant runs (run bench_mutants): a lane or gearbox branch gate left open changes only power, so the top's survivors 9, 11 and 91 stay. The lane probes catch a lane gate left open, but the top's mutant runs flatten the lanes, so the probes count only at the lane level, and there only as an extra bench, which a release leaves out. Survivors 8, 18, 98 and 106 of the top change no output at all, for the reasons given in that record. The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists.
 
 ## Repository
 
