@@ -213,7 +213,7 @@ Resets
 
 Each functional domain has its own reset pin, asserted asynchronously and released through a synchronizer. Because ASAP7 scan flip-flops have no asynchronous reset, logic uses a fully synchronous form of each reset.
 
-For each domain the pin goes through a two-stage synchronizer with asynchronous assertion (``txeq_reset_sync``) on the ``control`` branch, and then through two further ``clk_fast`` flip-flops that synchronize both edges. The second form opens the domain's clock gates and, retimed once into ``clk_half`` or ``clk_qtr``, resets the domain's logic, so that every register of a domain enters and leaves reset on the same edge. The asynchronous form is used only to force ``pkt_in_ready_o``, ``pkt_out_valid_o`` and ``pkt_out_last_o`` low at once (the synchronized forms then hold them low until the packet port's own reset has acted on a ``clk_qtr`` edge), to open the ``control`` branch at power-up and to hold the divide counter during a reset of all three domains. The ``control`` branch enable is a register that the synchronized fast reset sets and nothing clears, ORed with the asynchronous fast reset. One register drives the lanes' ``rst_n`` port, a copy of the fast reset.
+For each domain the pin goes through a two-stage synchronizer with asynchronous assertion (``txeq_reset_sync``) on the ``control`` branch, and then through two further ``clk_fast`` flip-flops that synchronize both edges. The second form opens the domain's clock gates and, retimed once into ``clk_half`` or ``clk_qtr``, resets the domain's logic, so that every register of a domain in the top enters and leaves reset on the same edge. The lanes follow two edges later, as the next paragraph gives. The asynchronous form is used only to force ``pkt_in_ready_o``, ``pkt_out_valid_o`` and ``pkt_out_last_o`` low at once (the synchronized forms then hold them low until the packet port's own reset has acted on a ``clk_qtr`` edge), to open the ``control`` branch at power-up and to hold the divide counter during a reset of all three domains. The ``control`` branch enable is a register that the synchronized fast reset sets and nothing clears, ORed with the asynchronous fast reset. One register drives the lanes' ``rst_n`` port, a copy of the fast reset.
 
 A lane registers ``rst_n`` once more, so it enters and leaves reset two ``clk_fast`` edges after the rest of the fast domain. It is in reset from the second edge at which its ``rst_n`` is low up to and including the first edge at which it is high again, and on each of these edges it clears ``dac_o``, ``dac_valid_o``, the valid bits of its pipeline and both tap registers. After the reset, ``dac_valid_o`` rises ``LANE_LATENCY`` edges after the lane takes a window with ``win_valid_i`` high, as in the pipeline, and ``dac_o`` stays 0 until a loaded set is switched in, because the all-zero set gives 0 for every window. The output stage drives the squelch code throughout the fast reset, so none of this reaches the top's ports.
 
