@@ -80,8 +80,11 @@ TOP_ECO_CLEAR_UM := 0
 TOP_ECO_ROUTE_ITERATIONS := 20
 TOP_ECO_ROUTE_ROUNDS := 3
 # With 1, violations left after the last round send every net to the router again with its guides
-# (the ECO of run top_eco_signoff), which the run's log states; with 0 the stage stops there.
+# (the ECO of run top_eco_signoff), which the run's log states; with 0 the stage stops there. With no
+# rounds, the full reroute follows the repair at once.
 TOP_ECO_FULL_REROUTE := 1
+# The clock trunk's wires are routed again with the touched nets (1) or kept (0)
+TOP_ECO_REROUTE_TRUNK := 1
 TOP_ECO_REPAIR := 1
 $(TOP_DIR)/%: export ECO_SLEW_MARGIN_PCT := $(TOP_ECO_SLEW_MARGIN_PCT)
 $(TOP_DIR)/%: export ECO_HOLD_MARGIN_PS := $(TOP_ECO_HOLD_MARGIN_PS)
@@ -90,6 +93,7 @@ $(TOP_DIR)/%: export ECO_ROUTE_ITERATIONS := $(TOP_ECO_ROUTE_ITERATIONS)
 $(TOP_DIR)/%: export ECO_ROUTE_ROUNDS := $(TOP_ECO_ROUTE_ROUNDS)
 $(TOP_DIR)/%: export ECO_REPAIR := $(TOP_ECO_REPAIR)
 $(TOP_DIR)/%: export ECO_FULL_REROUTE := $(TOP_ECO_FULL_REROUTE)
+$(TOP_DIR)/%: export ECO_REROUTE_TRUNK := $(TOP_ECO_REROUTE_TRUNK)
 $(TOP_DIR)/%: export MIN_ROUTING_LAYER := $(TOP_MIN_ROUTING_LAYER)
 $(TOP_DIR)/%: export MIN_CLK_ROUTING_LAYER := $(TOP_MIN_CLK_ROUTING_LAYER)
 $(TOP_DIR)/%: export MAX_ROUTING_LAYER := $(TOP_MAX_ROUTING_LAYER)
@@ -275,14 +279,15 @@ $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef FORCE
 	  $(SCRIPTS_DIR)/top_eco.tcl $(SCRIPTS_DIR)/top_eco_route.tcl $(TOP_SETTINGS) -- \
 	  ECO_SLEW_MARGIN_PCT=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
 	  ECO_CLEAR_UM=$(TOP_ECO_CLEAR_UM) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
-	  ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE)
+	  ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_FULL_REROUTE=$(TOP_ECO_FULL_REROUTE) \
+	  ECO_REROUTE_TRUNK=$(TOP_ECO_REROUTE_TRUNK)
 
 # Each route round that leaves violations destroys the wires of the nets that the router names.
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	@echo "== txeq: ECO"
-	rm -f $@ $(TOP_DIR)/eco_round*.odb $(TOP_DIR)/eco_violations.odb
+	rm -f $@ $(TOP_DIR)/eco_round*.odb $(TOP_DIR)/eco_violations.odb $(TOP_DIR)/eco_full_reroute
 	$(call top_openroad,$(SCRIPTS_DIR)/top_eco.tcl,13_eco)
-	for round in $$(seq 1 $(TOP_ECO_ROUTE_ROUNDS)); do \
+	for round in $$(seq 1 $$(( $(TOP_ECO_ROUTE_ROUNDS) + $(TOP_ECO_FULL_REROUTE) ))); do \
 	  ECO_ROUND=$$round $(call top_openroad,$(SCRIPTS_DIR)/top_eco_route.tcl,13_eco_route_$$round); \
 	  if [[ -f $@ || -f $(TOP_DIR)/eco_violations.odb ]]; then break; fi; \
 	done

@@ -177,6 +177,30 @@ if {$::env(ECO_CLEAR_UM) eq "every"} {
   }
 }
 
+# Add the clock trunk to the nets routed again
+# In a new session the router flags the trunk's kept non-default-rule wires (spacing to the rails and to
+# the gates' pins on M1 and M2, rectangles on M6 and M7), and none of them lies beside a new cell. The
+# trunk is every net with a non-default rule and the nets into the cells that drive one (the root mux).
+if {$::env(ECO_REROUTE_TRUNK)} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    dict set neighbours [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach driver_pin [[$iterm getInst] getITerms] {
+        set driver_net [$driver_pin getNet]
+        if {$driver_net ne "NULL" && ![$driver_net isSpecial]} {
+          dict set neighbours [$driver_net getName] 1
+        }
+      }
+    }
+  }
+}
+
 # Destroy the wires of the touched nets and of their neighbours
 set destroyed 0
 foreach name [lsort -unique [concat [dict keys $touched] [dict keys $neighbours]]] {
