@@ -242,7 +242,8 @@ def parse_analysis(folder, mode, corner):
     result = folder / "result.txt"
     if not result.is_file():
         raise Unreadable(f"{mode} {corner}: sta wrote no {result}")
-    analysis = {"mode": mode, "corner": corner, "slack": [], "crossing_counts": {}, "problems": [], "ports": {}}
+    analysis = {"mode": mode, "corner": corner, "slack": [], "crossing_counts": {}, "problems": [], "ports": {},
+                "boundary": []}
     finished = False
     for number, line in enumerate(result.read_text().splitlines(), 1):
         fields = line.split()
@@ -264,6 +265,11 @@ def parse_analysis(folder, mode, corner):
                                          "endpoints": int(count)})
             elif fields[0] == "crossing" and len(fields) == 5:
                 analysis["crossing_counts"][(fields[1], fields[2])] = (int(fields[3]), int(fields[4]))
+            elif fields[0] == "boundary" and len(fields) == 6:
+                direction, check, slack, start, end = fields[1:]
+                analysis["boundary"].append({"direction": direction, "check": check,
+                                             "slack_ps": None if slack == "none" else float(slack),
+                                             "startpoint": start, "endpoint": end})
             elif fields[0] == "done":
                 finished = True
             else:
@@ -435,6 +441,9 @@ def print_analysis(analysis, insertion, skew, crossings):
     for row in skew:
         print(f"  {row['clock']:<10} {'all':<6} {row['count']:>6} {'skew':>8} {row['skew_ps']:>8.1f} {'':>8} "
               f"{text(row['limit_ps'], 0):>8}")
+    for row in analysis["boundary"]:
+        print(f"  {'lane pins ' + row['direction']:<21} {row['check']:<5} {text(row['slack_ps']):>9}  "
+              f"{row['startpoint']} -> {row['endpoint']}")
     if crossings:
         print(f"  {'crossing':<21} {'setup_ps':>9} {'hold_ps':>9} {'pairs':>6} {'skew_ps':>8} {'limit_ps':>8}")
         for row in crossings:
@@ -481,7 +490,7 @@ def main():
             result["analyses"].append({key: analysis[key] for key in ["design", "mode", "corner", "seconds", "warnings",
                                                                     "unannotated", "unannotated_loaded",
                                                                     "partially_annotated", "problems", "clocks",
-                                                                    "slack", "inputs"]}
+                                                                    "slack", "boundary", "inputs"]}
                                       | {"insertion": insertion, "skew": skew, "crossings": crossings})
 
     print()

@@ -378,6 +378,37 @@ foreach launch $clocks {
 }
 puts "flat_timing: slack per clock pair found ([elapsed])"
 
+# Record the worst slack through the lanes' input pins and through their output pins
+# These are the paths from the top into a lane and from a lane into the top.
+foreach {direction pin_direction} {into input out output} {
+  set pins {}
+  foreach lane $flat(lanes) {
+    foreach pin [get_pins $lane/*] {
+      if {[get_property $pin direction] eq $pin_direction} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  foreach {side check} {max setup min hold} {
+    set worst_end {}
+    foreach end [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst_end eq "" || [$end slack] < [$worst_end slack]} {
+        set worst_end $end
+      }
+    }
+    if {$worst_end eq ""} {
+      puts $result "boundary $direction $check none none none"
+    } else {
+      set start [get_full_name [get_property $worst_end startpoint]]
+      puts $result "boundary $direction $check [ps [$worst_end slack]] $start [get_full_name [get_property $worst_end endpoint]]"
+    }
+  }
+}
+puts "flat_timing: slack through the lane pins found ([elapsed])"
+
 ## Crossing register pairs
 
 # Pair each crossing endpoint's register with every register of the launching clock in its fan-in
