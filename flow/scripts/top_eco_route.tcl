@@ -82,7 +82,7 @@ if {[file exists $::env(STAGE_DIR)/eco_full_reroute]} {
 # The router writes its violations after every iteration too, so that a run that stops early
 # still leaves them (eco_drc_N.rpt-I).
 set drc_report $::env(REPORT_DIR)/eco_drc_$round.rpt
-file delete -force $drc_report
+file delete -force $drc_report {*}[glob -nocomplain $drc_report-*.rpt]
 set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)} message]
 
