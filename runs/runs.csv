@@ -19,3 +19,7 @@ make_signoff_clean_clone,de80c54,both,make signoff from a clean clone (one go; 1
 top_eco,fcd348a,txeq,ECO on the routed database (eco4; every wire routed again),,,,0,0,,20412,top_eco_tries.rst
 top_eco_signoff,fcd348a,txeq,sign-off (whole run),0.1483,0.000,0.0027,0,0,78337,20412,top_eco_tries.rst
 bench_mutants,fbcf22d,both,bench mutant runs at the default draw and with seed 2,,,,,,,,bench_mutants.rst
+make_signoff_2d19a7b,2d19a7b,both,make signoff from a clean clone on 10 threads (lane passed; the top stopped at its ECO route with DRT-0206 after 25 violations on the kept clock trunk),,,,0,0,78337,21073,top_closure.rst
+top_closure_eco,faa824f,txeq,ECO on the route of make_signoff_2d19a7b (20 hold buffers; 171 nets with the clock trunk routed again; clean in 6 iterations),,,,0,0,78337,21093,top_closure.rst
+lane_closure_signoff,8219bd1,txeq_lane,sign-off (whole run) on the lane of make_signoff_2d19a7b,0.0188,0.000,0.0099,0,0,2799.4,11241,top_closure.rst
+top_closure_signoff,8219bd1,txeq,sign-off (whole run) on the layout of top_closure_eco,0.1479,0.000,0.0020,0,0,78337,21093,top_closure.rst

@@ -7,19 +7,19 @@ txeq,bench_latency_spread_cycles,0
 txeq,bench_samples_per_cycle,32
 txeq,bench_workload_end_ns,2812
 txeq,bench_workload_start_ns,412
-txeq,cell_area_um2,2636.12
+txeq,cell_area_um2,2693.64
 txeq,core_area_um2,78336.7
 txeq,die_area_um2,78336.7
 txeq,excepted_endpoints,110
 txeq,exceptions,9
-txeq,hold_slack_ns,0.00269
+txeq,hold_slack_ns,0.001996
 txeq,max_delays_ns,5
 txeq,period_ns,1
-txeq,power_mw,114.168
-txeq,setup_slack_ns,0.148301
+txeq,power_mw,114.328
+txeq,setup_slack_ns,0.147917
 txeq,synth_cells,12265
 txeq,timed_endpoints,20158
-txeq,wire_length_um,486623
+txeq,wire_length_um,490554
 txeq_lane,bench_cycles,2932
 txeq_lane,bench_idle_end_ns,2956
 txeq_lane,bench_idle_start_ns,556
