@@ -20,8 +20,8 @@ The clock tree and global route stages now end with a shift session. It reads ``
 
     repair: cts_ff at shift before repair
     worst slack min -16.8
-    [INFO RSZ-0046] Found 762 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 1193 hold buffers.
+    [INFO RSZ-0046] Found 763 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1194 hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ The clock tree and global route stages now end with a shift session. It reads ``
      - +69.4 ps
      - +10.4 ps
 
-The 1,193 buffers are many for a miss of a few picoseconds: the session counts every endpoint under the 10 ps margin at either corner on placement estimates, and most of them sit on the sample ports' paths into the input stages. They cost 82 um2 of cell area (37,078 to 37,160 um2).
+The 1,194 buffers are many for a miss of a few picoseconds: the session counts every endpoint under the 10 ps margin at either corner on placement estimates, and most of them sit on the sample ports' paths into the input stages. They cost 82 um2 of cell area (37,078 to 37,160 um2).
 
 Slew at SS
 ----------
@@ -62,6 +62,8 @@ The 21 pins over the 320 ps limit in run top_rebuild were on ten nets, nine of t
 The routed wires are as long as the nets' bounding boxes (90.4 to 93.4 um, mostly M3), so the difference is no detour. It is capacitance per length: 19.1 fF extracted on ``_00234_`` against 16.1 fF estimated, about 0.20 fF/um against the platform's 0.154 fF/um on M3. Over every pin above 200 ps the ratio averaged 0.97, with its 95th percentile at 1.13, so the misses were the tail of a distribution that a 10% margin did not cover. The clock tree and global route stages now repair slew with a 25% margin, which covers the worst ratio seen (1.31).
 
 The same session found the lanes' input pins far slower than any cell pin: ``u_lane_yq0/scan_in[1]`` at 658 ps and ``tap_switch_i`` at up to 408 ps. The lane's Liberty views carry no slew limit, so neither the flow nor sign-off checked them. The repair sessions and the ECO now set the cells' 320 ps limit on the whole design, which reaches the lane pins.
+
+In run make_signoff_2d19a7b the global route's repair with the wider margin inserted 38 buffers in 21 nets (``[INFO RSZ-0038] Inserted 38 buffers in 21 nets.``), the ECO session found no pin over the limit on the extracted route, and sign-off's electrical check passed on the final layout (``PASS  electrical   13 of 13 items passed``, run top_closure_signoff).
 
 Clock offset between the lanes and the top
 ------------------------------------------
