@@ -23,3 +23,6 @@ make_signoff_2d19a7b,2d19a7b,both,make signoff from a clean clone on 10 threads 
 top_closure_eco,faa824f,txeq,ECO on the route of make_signoff_2d19a7b (20 hold buffers; 171 nets with the clock trunk routed again; clean in 6 iterations),,,,0,0,78337,21093,top_closure.rst
 lane_closure_signoff,8219bd1,txeq_lane,sign-off (whole run) on the lane of make_signoff_2d19a7b,0.0188,0.000,0.0099,0,0,2799.4,11241,top_closure.rst
 top_closure_signoff,8219bd1,txeq,sign-off (whole run) on the layout of top_closure_eco,0.1479,0.000,0.0020,0,0,78337,21093,top_closure.rst
+release_1_0,87e901e,both,make signoff from a clean clone on 10 threads (one go; 12696 s; all 10 steps passed),0.1479,0.000,0.0020,0,0,78337,21093,release_1_0.rst
+release_1_0,87e901e,txeq_lane,sign-off (whole run and --release) in the clean clone of make signoff,0.0188,0.000,0.0099,0,0,2799.4,11241,release_1_0.rst
+release_1_0,87e901e,txeq,sign-off (whole run and --release) in the clean clone of make signoff,0.1479,0.000,0.0020,0,0,78337,21093,release_1_0.rst

@@ -228,3 +228,8 @@ The lock check reads the locked limits beside the checkout, which the build's cl
 The top's worst hold is 0.7 ps below that of run top_eco_signoff. It is now in the function mode at FF, on the input port ``sync_i`` into its first register, whose budget counts from that register's clock. The ECO session times only the shift view, so the function view's hold at FF is left as the route stage made it. The route stage read +1.4 ps as the function view's worst hold at FF on its own extraction. The ECO should time the function view at FF as well. That is open. The scan shift hold at FF, the class that the ECO repaired before, is +2.2 ps against +2.7 ps, with no repair of its own after the route, and ``scan_clk`` skew in shift is 96.7 ps of its 100 ps at SS.
 
 The 1,194 hold buffers of the clock tree stage's shift session are many for a miss of 16.8 ps, and they cost cells: the top has 681 cells more than run top_eco_signoff.
+
+The clean run
+-------------
+
+The one clean run came at commit 87e901e, whose flow and scripts are those of commit 8219bd1 (the commits between change only documents). ``make signoff THREADS=10`` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s and passed all ten steps, with ``SIGNOFF PASS`` at both levels and every own script passing. Its top repeated the layout of run top_closure_eco to the cell: the same 1,194 shift hold buffers at the clock tree, the same 20 hold buffers and 171 nets in the ECO, whose incremental route ended clean in its sixth iteration after 39:45 on 10 threads, and the same sign-off figures. With the locked limits beside the clone, the lock check ran and passed at both levels. ``runs/release_1_0.rst`` gives its steps, times and verdicts, and the release that it also served for.

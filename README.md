@@ -4,28 +4,28 @@ Findlay-TXEQ is the AMUX DAC precompensation block of a coherent optical transmi
 
 ![Routed top level](doc/images/txeq_routed.png)
 
-The routed top (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq/final.odb` of run top_closure_eco (commit faa824f), with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`.
+The routed top (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq/final.odb` of run release_1_0 (commit 87e901e), with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`. Both pictures were drawn again by that run and are the committed files byte for byte.
 
-The design is not yet signed off. The requirements sign it off only when one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels with every own script passing, and that run is still to come. The last one, run make_signoff_2d19a7b (a clean clone of commit 2d19a7b on 10 threads), passed the lane's steps and stopped at the top's ECO route, where the router would not accept the clock trunk's kept wires (see `runs/top_closure.rst`). The ECO stage was changed at commit faa824f and run again by make in the same build (run top_closure_eco). On that layout both levels then passed their whole sign-off runs at commit 8219bd1: the lane (`SIGNOFF PASS txeq_lane: 27 passed`, run lane_closure_signoff) and the top (`SIGNOFF PASS txeq: 28 passed`, run top_closure_signoff), and every own script passed. Hold in scan shift and slew are now repaired at the clock tree and global route, where they arise, and the ECO added 20 hold buffers and routed again only the nets that they touch, those of the cells beside them and the clock trunk. The RTL is frozen at commit 18f1a73 (see the specification, RTL freeze).
+Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels (`SIGNOFF PASS txeq_lane: 28 passed`, `SIGNOFF PASS txeq: 30 passed`), and every own script passed: flat timing with insertion, skew and crossings, the idle ratio, the level figures, both scan shift simulations and the reset simulation. In the same clone, `signoff run --release` then passed at both levels, and `make handoff RELEASE_RUN=release_1_0` and `make handoff-check` collected and checked the hand-off views. The steps, times and verdicts are in `runs/release_1_0.rst`. The commits after 87e901e change only documents. Hold in scan shift and slew are repaired at the clock tree and global route, where they arise, and the top's ECO adds 20 hold buffers and routes again only the nets that they touch, those of the cells beside them and the clock trunk. The RTL is frozen at commit 18f1a73 (see the specification, RTL freeze).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | lane +18.8 ps; top +147.9 ps; flat +39.4 ps at lane endpoints | lane_closure_signoff, top_closure_signoff (8219bd1) |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +30.4 ps SS, +9.9 ps FF; top +2.0 ps (function at FF, port `sync_i`, its worst); flat function +30.4 ps SS, +9.4 ps FF, flat shift +30.4 ps SS, +6.0 ps FF | lane_closure_signoff, top_closure_signoff |
-| Insertion delay, top registers and SRAMs | 350 ps, 420 ps on divided clocks | flat, SS: `clk_fast` 333.4 ps, `clk_half` 341.9 ps, `clk_qtr` 349.5 ps, SRAMs 272.0 to 300.4 ps | top_closure_signoff |
-| Insertion delay, lane registers | 600 ps | flat, SS: 368.6 ps, 42.9 ps after the top's `clk_fast` registers on average | top_closure_signoff |
-| Skew within each clock | 100 ps | flat, SS: 77.0 ps `clk_fast`, 54.3 ps `clk_half`, 77.6 ps `clk_qtr`; 96.7 ps `scan_clk` in shift | top_closure_signoff |
-| Skew on crossings between clk_fast and a divided clock | 80 ps | flat, SS: 48.1 ps worst (`clk_qtr` to `clk_fast`) | top_closure_signoff |
-| Crossings, worst slack over the six directions | slack >= 0 | flat, SS: setup +137.5 ps (`clk_qtr` to `clk_fast`), hold +64.9 ps (`clk_half` to `clk_fast`); FF: hold +17.3 ps (`clk_half` to `clk_fast`) | top_closure_signoff |
-| Idle power, standard cells | 15% of full load | 5.06% (estimate: SRAMs left out, typical corner) | top_closure_signoff |
-| SLVT share of cells | 28% | 0.44% of 111,021 cells (lane 0.23%, top 1.31%) | top_closure_signoff |
-| Lane utilization at the start | 58% | 57.3% after scan swap, 60.9% routed | lane_placement (d90e4b8), lane_closure_signoff |
-| Channels between partitions | 12 um | 5.93 to 5.95 um between lanes and rows, 6.05 um beside the tap SRAMs, 8.88 um between capture SRAMs | top_closure_signoff |
-| Static IR drop per rail | 3% over both levels | VDD 1.19%, VSS 1.68% (lane 0.16%, top 1.023% and 1.527%) | lane_closure_signoff, top_closure_signoff |
-| Latency, largest over lanes | 16 cycles, equal on all lanes | 6 cycles, spread 0 | bench, every run since 70068f0 |
-| Throughput | 32 samples per cycle | 32 | bench, every run since 70068f0 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | lane +18.8 ps; top +147.9 ps; flat +39.4 ps at lane endpoints | release_1_0 (87e901e) |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +30.4 ps SS, +9.9 ps FF; top +2.0 ps (function at FF, port `sync_i`, its worst); flat function +30.4 ps SS, +9.4 ps FF, flat shift +30.4 ps SS, +6.0 ps FF | release_1_0 (87e901e) |
+| Insertion delay, top registers and SRAMs | 350 ps, 420 ps on divided clocks | flat, SS: `clk_fast` 333.4 ps, `clk_half` 341.9 ps, `clk_qtr` 349.5 ps, SRAMs 272.0 to 300.4 ps | release_1_0 (87e901e) |
+| Insertion delay, lane registers | 600 ps | flat, SS: 368.6 ps, 42.9 ps after the top's `clk_fast` registers on average | release_1_0 (87e901e) |
+| Skew within each clock | 100 ps | flat, SS: 77.0 ps `clk_fast`, 54.3 ps `clk_half`, 77.6 ps `clk_qtr`; 96.7 ps `scan_clk` in shift | release_1_0 (87e901e) |
+| Skew on crossings between clk_fast and a divided clock | 80 ps | flat, SS: 48.1 ps worst (`clk_qtr` to `clk_fast`) | release_1_0 (87e901e) |
+| Crossings, worst slack over the six directions | slack >= 0 | flat, SS: setup +137.5 ps (`clk_qtr` to `clk_fast`), hold +64.9 ps (`clk_half` to `clk_fast`); FF: hold +17.3 ps (`clk_half` to `clk_fast`) | release_1_0 (87e901e) |
+| Idle power, standard cells | 15% of full load | 5.06% (estimate: SRAMs left out, typical corner) | release_1_0 (87e901e) |
+| SLVT share of cells | 28% | 0.44% of 111,021 cells (lane 0.23%, top 1.31%) | release_1_0 (87e901e) |
+| Lane utilization at the start | 58% | 57.3% after scan swap, 60.9% routed | release_1_0 (87e901e) |
+| Channels between partitions | 12 um | 5.93 to 5.95 um between lanes and rows, 6.05 um beside the tap SRAMs, 8.88 um between capture SRAMs | release_1_0 (87e901e) |
+| Static IR drop per rail | 3% over both levels | VDD 1.19%, VSS 1.68% (lane 0.16%, top 1.023% and 1.527%) | release_1_0 (87e901e) |
+| Latency, largest over lanes | 16 cycles, equal on all lanes | 6 cycles, spread 0 | release_1_0 (87e901e), bench at both levels |
+| Throughput | 32 samples per cycle | 32 | release_1_0 (87e901e), bench at both levels |
 
 Figures that rest on the SRAM models are estimates, because the `fakeram` views have a single typical timing corner and no layout. The run records are in `runs/`, with the run table in `runs/runs.csv` and sign-off's recorded figures in `runs/signoff.csv`.
 
@@ -37,21 +37,22 @@ The test command is:
 
 It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). It takes about three hours. From a clean clone of commit de80c54, with the ECO's repair still off, it ran end to end on 8 threads in 11,347 s (run top_eco_tries). From a clean clone of commit 2d19a7b on 10 threads (run make_signoff_2d19a7b) the lane's steps passed in 1,407 s and the top stopped at its ECO route after 7,822 s. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad`. `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). It takes about three and a half hours: from a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad`. `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`. `make help` lists the flow's main targets by level and stage. `build/` holds every generated file.
 
 ## Open items
 
-`signoff/pending` is empty: both levels passed their whole sign-off runs on the layouts of runs make_signoff_2d19a7b (lane) and top_closure_eco (top). The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passes on them in this checkout.
+`signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_0. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs of release_1_0.
 
-- The one clean `make signoff` that signs the design off has not yet passed. Run make_signoff_2d19a7b stopped at the top's ECO route. The layout that passed was built by make in that build, with the ECO run a second time at commit faa824f, so it is not one run from a clean checkout. Release 1.0 waits for that run, and no hand-off has been released. `make handoff` and `make handoff-check` passed on the current build (see the integration notes).
+Weaknesses that stay in release 1.0, each with its reason:
+
 - The top's worst hold, +2.0 ps (function, FF, port `sync_i`), is 0.7 ps below that of run top_eco_signoff. The ECO session times only the shift view, so hold in the function view at FF is not repaired after the route.
-- The ECO's incremental route took 48 minutes on 8 threads, no less than a full reroute, because the router's first two iterations visit the whole die. It routes the clock trunk again in every ECO, since the router flags the trunk's kept wires in a new session.
+- The ECO's incremental route took 40 minutes on 10 threads in run release_1_0, against 50 minutes for the route stage's whole detailed route, because the router's first two iterations visit the whole die however few nets are open. It routes the clock trunk again in every ECO, since the router flags the trunk's kept wires in a new session.
 - The clock tree stage's shift session adds 1,194 hold buffers for a worst miss of 16.8 ps, and `scan_clk` skew in shift is 96.7 ps of its 100 ps.
 - The lanes' registers sit 42.9 ps after the top's `clk_fast` registers on average. The parts of that offset and why it stays are in `runs/top_closure.rst`.
 
-Known weaknesses of the bench, from its mutant runs (run bench_mutants): a lane or gearbox branch gate left open changes only power, so the top's survivors 9, 11 and 91 stay. The lane probes catch a lane gate left open, but the top's mutant runs flatten the lanes, so the probes count only at the lane level, and there only as an extra bench, which a release leaves out. Survivors 8, 18, 98 and 106 of the top change no output at all, for the reasons given in that record. The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists of runs make_signoff_2d19a7b and top_closure_eco.
+Known weaknesses of the bench, from its mutant runs (run bench_mutants): a lane or gearbox branch gate left open changes only power, so the top's survivors 9, 11 and 91 stay. The lane probes catch a lane gate left open, but the top's mutant runs flatten the lanes, so the probes count only at the lane level, and there only as an extra bench, which a release leaves out. Survivors 8, 18, 98 and 106 of the top change no output at all, for the reasons given in that record. The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists of run release_1_0. At the lane's `--release` run, which leaves the extra bench out, lane mutant 25 (a bit of `dac_q`'s reset value inverted) survives, as `runs/bench_mutants.rst` foresaw; the mutant check passed with it.
 
 ## Repository
 
