@@ -52,7 +52,15 @@ Weaknesses that stay in release 1.0, each with its reason:
 - The clock tree stage's shift session adds 1,194 hold buffers for a worst miss of 16.8 ps, and `scan_clk` skew in shift is 96.7 ps of its 100 ps.
 - The lanes' registers sit 42.9 ps after the top's `clk_fast` registers on average. The parts of that offset and why it stays are in `runs/top_closure.rst`.
 
-Known weaknesses of the bench, from its mutant runs (run bench_mutants): a lane or gearbox branch gate left open changes only power, so the top's survivors 9, 11 and 91 stay. The lane probes catch a lane gate left open, but the top's mutant runs flatten the lanes, so the probes count only at the lane level, and there only as an extra bench, which a release leaves out. Survivors 8, 18, 98 and 106 of the top change no output at all, for the reasons given in that record. The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists of run release_1_0. At the lane's `--release` run, which leaves the extra bench out, lane mutant 25 (a bit of `dac_q`'s reset value inverted) survives, as `runs/bench_mutants.rst` foresaw; the mutant check passed with it.
+Known weaknesses of the bench, from its mutant runs at the default draw and with `--seed 2` (run bench_mutants), each survivor with its reason:
+
+- Top mutants 9, 11 and 91 leave a lane or gearbox branch gate open while idle. The lanes' inputs do not move while idle and a load or switch opens the lane gate anyway, and an open gearbox gate only lets the window register swap with its valid bit low, so no port changes and only power differs. The lane probes catch an open lane gate (9 and 91 on planted copies), but the top's mutant runs flatten the lanes, so the probes count only at the lane level, and there only as an extra bench, which a release leaves out. No probe watches the gearbox clocks.
+- Top mutants 8 and 106 make capture control read the SRAM on both `clk_half` edges of one read request. A read is issued only while capture is disarmed, so the second read returns the entry that the response register has already taken.
+- Top mutant 18 sets the Booth digit of one tap in the active register's reset value. With 8-bit samples that tap of 1 rounds to an output of 0, so the outputs equal those of the all-zero set until the next switch overwrites the register.
+- Top mutant 98 holds the tap read strobe high, so a tap read register reloads on every `clk_qtr` edge. The SRAM's output changes only on an access, and the packet port runs one command at a time, so every use of the register reads the value of its own load.
+- Lane mutants 25 (a bit of `dac_q`'s reset value inverted) and 101 (`dac_valid_q`'s reset lost) are killed only by the lane probes' extra bench. A `--release` run leaves that bench out, so at the lane's release run (default draw) mutant 25 survived and the mutant check passed with it. With `--seed 2` the lane's own bench alone misses 101 (run bench_mutants); no `--release` run was made with that draw.
+
+The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists of run release_1_0.
 
 ## Repository
 
