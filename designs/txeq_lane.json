@@ -21,46 +21,29 @@
  },
  "more_resets": [],
  "bench": {
-  "top": "txeq_tb",
+  "top": "txeq_lane_tb",
   "files": [
-   "rtl/txeq.sv",
-   "rtl/txeq_capture_control.sv",
-   "rtl/txeq_capture_ram.sv",
-   "rtl/txeq_clock_gate.sv",
-   "rtl/txeq_clock_gen.sv",
-   "rtl/txeq_clock_mux.sv",
-   "rtl/txeq_gearbox.sv",
-   "rtl/txeq_input_stage.sv",
-   "rtl/txeq_output_stage.sv",
-   "rtl/txeq_packet_port.sv",
-   "rtl/txeq_reset_control.sv",
-   "rtl/txeq_reset_sync.sv",
-   "rtl/txeq_switch_strobe.sv",
-   "rtl/txeq_tap_ram.sv",
-   "rtl/txeq_tap_store.sv",
-   "tb/txeq_tb.sv"
+   "tb/txeq_lane_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases/vectors_taps.hex",
    "tests/cases/vectors_in.hex",
-   "tests/cases/vectors_out.hex"
+   "tests/cases/vectors_out.hex",
+   "tests/cases/lane_taps.hex",
+   "tests/cases/lane_in.hex",
+   "tests/cases/lane_out.hex"
   ],
-  "seconds": 40,
-  "instance": "dut.u_lane_xi0",
+  "seconds": 10,
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=reset_fast",
-   "+test=reset_half",
-   "+test=reset_qtr",
-   "+test=sync",
-   "+test=squelch",
+   "+test=reset",
    "+test=taps",
-   "+test=capture",
-   "+test=packets",
-   "+test=vectors",
-   "+test=scan_clock"
+   "+test=cases",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3"
   ]
  },
  "spec": "doc/specification.rst",

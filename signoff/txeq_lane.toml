@@ -40,7 +40,7 @@ output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# SRAMs of the top, which the lane's bench simulates around it
+# SRAMs of the top, which the lane probes' bench simulates around the lane
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
