@@ -2376,3 +2376,8 @@ module txeq_tb;
   end
 
 endmodule
+
+// Branch clock gate probes
+`ifdef TXEQ_GATE_PROBES
+`include "txeq_gate_probes.svh"
+`endif
