@@ -18,6 +18,9 @@ include flow/flat.mk
 # Sign-off runs, the project's own figures and hand-off
 include flow/signoff.mk
 
+# Release 1.1 ECO
+include flow/eco.mk
+
 .PHONY: help
 help:
 	@echo "Lane partition txeq_lane (outputs in build/txeq_lane):"

@@ -80,3 +80,31 @@ Second review
      - serious
      - The input stages stop taking words and their valid bits drain before the gates close. Arm, freeze and read commands keep the capture branch open until they take effect.
      - Bench run ``capture`` (squelch during capture, read-back while squelched, freeze after squelch).
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The routed netlist has no net for a malformed word, only the framing error flag's D and Q. A count on the flag's D reads 1 after two malformed packets back to back, and a count on its Q reads 63 after one malformed packet and a ``STATUS`` 1 us later.
+     - serious
+     - The ECO builds its own decode from named registers and input pins: the parser's state, ``ready_q``, the word index, the count and ``qtr_reset`` by their register names, and ``pkt_in_valid_i``, ``pkt_in_last_i`` and the opcode bits from the ports. Its cell target comes from the ECO's own cell list, since the reference netlist shares the decode with the flag.
+     - Bench run ``packets`` on the patched RTL and through gate simulation on the ECO's netlist: two malformed packets back to back then ``STATUS`` (2), one then 300 ns idle then ``STATUS`` (1), 64 then ``STATUS`` (63) and ``STATUS`` again (0), one then ``rst_qtr_n``, ``NOP`` and ``STATUS`` (0), and a long packet whose dropped tail holds a malformed header (1). Sign-off's equivalence of the ECO's netlist with the reference netlist.
+   * - The first new cell has no free site, because release 1.0's final database has fill in every gap and the ECO keeps every start cell where it is.
+     - serious
+     - The ECO starts from release 1.0's routed database before fill, and fill is placed again after it.
+     - ``check_placement`` in the ECO's insertion and repair logs. Sign-off's placement and DRC checks, and ``[frozen]`` placement with no start cell moved.
+   * - An ECO route of the touched nets stops on the kept clock trunk (DRT-0206), as release 1.0's did, and routing the trunk again moves every sink, while release 1.0 keeps 2 ps of hold at FF and 3.3 ps of ``scan_clk`` skew margin.
+     - serious
+     - The router reads a kept wire back at each layer's default width, since it skips the per-path rule that gives the trunk three widths on M6 and M7. The ECO's route holds the trunk as special wires with its exact shapes, so the router neither flags nor reroutes it, and checks afterwards that every trunk wire is unchanged. A full reroute counts as a failure of the ECO.
+     - ECO route log. Sign-off's ``[frozen]`` figure ``nets_rerouted``, and flat skew and hold on the ECO's layout.
+   * - A new 90 um net from the counter to the response register passes the repair at 270 ps of slew on estimated wires and signs off at 348 ps against 320 ps, because nothing repairs it after the route.
+     - serious
+     - The new cells are placed beside the response register. After its route the ECO extracts and repairs slew at SS, the ECO's own nets with the 25% margin, and hold in the function view at SS and FF and in scan shift at both, then routes what that repair touched.
+     - Sign-off's electrical and slack checks on the ECO's layout, with the figures before and after in the ECO's run record.

@@ -214,7 +214,7 @@ Tributaries are numbered XI = 0, XQ = 1, YI = 2, YQ = 3.
 
 ``CAPTURE_READ`` returns the header as received, then the buffer entry at the given address in four words, bits ``[31:0]`` first. An entry holds the new samples of window 0 in bits ``[63:0]`` and those of window 1 in bits ``[127:64]``, each as x[0] to x[7] from the lowest byte. While capture is armed the buffer is being written, so the read is refused: the response header has bit 24 set and the four data words are 0.
 
-``CONTROL`` sets the squelch bit. ``STATUS`` returns the header as received, then one status word, and clears the framing error flag.
+``CONTROL`` sets the squelch bit. ``STATUS`` returns the header as received, then one status word, and clears the framing error flag and the malformed packet count.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +229,8 @@ Tributaries are numbered XI = 0, XQ = 1, YI = 2, YQ = 3.
      - capture write pointer has wrapped since the last arm
    * - ``[28]``
      - framing error, since reset or the last ``STATUS``
+   * - ``[27:22]``
+     - malformed packets dropped since reset or the last ``STATUS``, saturating at 63 (from release 1.1; 0 in release 1.0)
    * - ``[21:16]``
      - set made active by the last switch
    * - ``[13:8]``
@@ -247,11 +249,13 @@ Malformed packets
 
 A packet is malformed when its opcode is unknown, when ``pkt_in_last_i`` is high before its last word, or when ``pkt_in_last_i`` is low on its last word. A malformed packet is never executed and sets the framing error flag.
 
+From release 1.1 each malformed packet also adds one to the malformed packet count in status bits ``[27:22]``. It counts once, on the word at which the packet is found malformed, however many words are then dropped with it, and the count stays at 63 once it gets there. A ``STATUS`` returns the count of every malformed packet taken before it, and clears the count on the same ``clk_qtr`` edge that clears the framing error flag. A packet can't be found malformed on the edge that takes a ``STATUS``, so no packet is lost between two reads.
+
 * A packet that ends early is dropped at its own last word.
 * A packet that runs long, or has an unknown opcode without last, is dropped together with every following word up to and including the next word with ``pkt_in_last_i`` high.
 * An unknown opcode with ``pkt_in_last_i`` high is dropped on its own.
 
-After a reset of the quarter-rate domain the port does not know whether the source was part-way through a packet. It drops every word up to and including the next word with ``pkt_in_last_i`` high, without setting the framing error flag. The source must therefore send a ``NOP`` as its first packet after every release of ``rst_qtr_n``. The ``NOP`` is dropped when the source was idle, and ends the interrupted packet when it was not, so that no command is lost.
+After a reset of the quarter-rate domain the port does not know whether the source was part-way through a packet. It drops every word up to and including the next word with ``pkt_in_last_i`` high, without setting the framing error flag or counting a malformed packet. The source must therefore send a ``NOP`` as its first packet after every release of ``rst_qtr_n``. The ``NOP`` is dropped when the source was idle, and ends the interrupted packet when it was not, so that no command is lost.
 
 Collisions
 ----------

@@ -227,12 +227,12 @@ A reset must be held for at least 8 edges of its domain's own clock (8 ns for ``
      - Other domains
    * - ``rst_fast_n``
      - Gearboxes, lanes and output stage are cleared. Both tap registers of every lane are cleared to zero, so the lanes output 0 until a set is loaded and switched. Outputs carry the squelch code.
-     - A load or switch that reaches the lanes during the reset has no effect there, and completes at the packet port. The squelch bit, the tap store and the capture buffer keep their state.
+     - A load or switch that reaches the lanes during the reset has no effect there, and completes at the packet port. The squelch bit, the framing error flag, the malformed packet count, the tap store and the capture buffer keep their state.
    * - ``rst_half_n``
      - Input stages and capture control are cleared. Capture is disarmed, and its pointer and wrapped flag are cleared. The capture SRAM contents are kept.
-     - Windows already in the gearboxes and lanes drain as usual. Outputs carry the squelch code while no word is taken.
+     - Windows already in the gearboxes and lanes drain as usual. Outputs carry the squelch code while no word is taken. The packet port, the malformed packet count included, keeps its state.
    * - ``rst_qtr_n``
-     - Packet port and tap store control are cleared. The squelch bit is set. A packet in flight is lost, and a write to the tap store either completes or does not start. A pending load or switch is cancelled. The tap store contents are kept.
+     - Packet port and tap store control are cleared. The squelch bit is set, and the framing error flag and the malformed packet count are cleared. A packet in flight is lost, and a write to the tap store either completes or does not start. A pending load or switch is cancelled. The tap store contents are kept.
      - The lanes keep their shadow and active sets. Because squelch is set, the outputs carry the squelch code and the branches go idle.
 
 A transfer is never accepted at a port while the logic behind it is in reset. ``pkt_in_ready_o`` and ``pkt_out_valid_o`` are forced low from the asynchronous assertion of ``rst_qtr_n`` until the first ``clk_qtr`` edge after the packet port's synchronous reset has acted, ``smp_valid_i`` is ignored while the half domain is in reset, and the outputs carry the squelch code while the fast domain is in reset.
