@@ -119,15 +119,54 @@ $(ECO_DIR)/inserted.odb: $(ECO_DIR)/inserted.stamp
 
 ## Route of the touched nets, the clock trunk held, then extraction
 
-$(ECO_DIR)/route.stamp: $(ECO_DIR)/inserted.odb FORCE
-	@$(STAMP) $@ $< $(SCRIPTS_DIR)/eco_route.py $(ECO_SETTINGS)
+## Repair before the route, on the extracted wires of release 1.0 and the new nets unrouted
+# The repair after the route then has little left to do, and its route runs only if it changed something.
 
-$(ECO_DIR)/route.odb: export ECO_ROUTE_INPUT := $(ECO_DIR)/inserted.odb
-$(ECO_DIR)/route.odb: export ECO_ROUTE_OUTPUT := $(ECO_DIR)/route.odb
-$(ECO_DIR)/route.odb: export ECO_ROUTE_REPORT := $(ECO_REPORTS)/route_drc.rpt
+$(ECO_DIR)/start.spef: $(ECO_DIR)/inserted.stamp $(SCRIPTS_DIR)/eco_extract.tcl
+	@echo "== txeq_eco: extraction of release 1.0's route"
+	ECO_EXTRACT_INPUT=$(ECO_START) ECO_EXTRACT_OUTPUT=$@ $(call eco_openroad,$(SCRIPTS_DIR)/eco_extract.tcl,3_extract)
+
+$(ECO_DIR)/prerepair.stamp: $(ECO_DIR)/inserted.odb $(ECO_DIR)/start.spef FORCE
+	@$(STAMP) $@ $< $(ECO_DIR)/start.spef $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl \
+	  $(SCRIPTS_DIR)/top_timing.tcl $(SCRIPTS_DIR)/eco_repair.tcl $(ECO_SETTINGS)
+
+$(ECO_DIR)/prerepaired.odb: export ECO_SPEF := $(ECO_DIR)/start.spef
+$(ECO_DIR)/prerepaired.odb: export ECO_NETS := $(ECO_REPORTS)/eco_nets.txt
+$(ECO_DIR)/prerepaired.odb: export SDC_FILE := $(TOP_FUNC_SDC)
+$(ECO_DIR)/prerepaired.odb: $(ECO_DIR)/prerepair.stamp
+	@echo "== txeq_eco: repair before the route"
+	ECO_VIEW=SS ECO_INPUT=inserted ECO_OUTPUT=prerepair_ss ECO_REPORT_NAME=prerepair_SS \
+	  $(call eco_openroad,$(SCRIPTS_DIR)/eco_repair.tcl,3_prerepair_SS)
+	ECO_VIEW=FF ECO_INPUT=prerepair_ss ECO_OUTPUT=prerepair_ff ECO_REPORT_NAME=prerepair_FF \
+	  $(call eco_openroad,$(SCRIPTS_DIR)/eco_repair.tcl,3_prerepair_FF)
+	ECO_VIEW=shift ECO_INPUT=prerepair_ff ECO_OUTPUT=prerepaired ECO_REPORT_NAME=prerepair_shift \
+	  $(call eco_openroad,$(SCRIPTS_DIR)/eco_repair.tcl,3_prerepair_shift)
+
+$(ECO_DIR)/route.stamp: $(ECO_DIR)/prerepaired.odb FORCE
+	@$(STAMP) $@ $< $(SCRIPTS_DIR)/eco_route.py $(SCRIPTS_DIR)/eco_release.py $(SCRIPTS_DIR)/eco_route_shapes.py \
+	  $(ECO_SETTINGS)
+
+# Route in rounds: input, output, log name
+# A round that leaves violations writes a retry database without the wires of the nets that the router
+# names, and the next round routes them again, up to ECO_ROUTE_ROUNDS.
+ECO_ROUTE_ROUNDS ?= 3
+# The routed database keeps the trunk held, and a session of its own then releases it.
+eco_route_rounds = rm -f $(2) $(basename $(2))_held.odb $(basename $(2))_retry*.odb; input=$(1); \
+  for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+    ECO_ROUTE_INPUT=$$input ECO_ROUTE_OUTPUT=$(basename $(2))_held.odb ECO_ROUTE_HELD=$(basename $(2))_held.json \
+      ECO_ROUTE_RETRY=$(basename $(2))_retry$$round.odb ECO_ROUTE_REPORT=$(ECO_REPORTS)/$(3)_drc_$$round.rpt \
+      $(call eco_python,$(SCRIPTS_DIR)/eco_route.py,$(3)_$$round); \
+    if [[ -f $(basename $(2))_held.odb || ! -f $(basename $(2))_retry$$round.odb ]]; then break; fi; \
+    input=$(basename $(2))_retry$$round.odb; \
+  done; \
+  test -f $(basename $(2))_held.odb && \
+  ECO_RELEASE_INPUT=$(basename $(2))_held.odb ECO_RELEASE_OUTPUT=$(2) ECO_ROUTE_HELD=$(basename $(2))_held.json \
+    $(call eco_python,$(SCRIPTS_DIR)/eco_release.py,$(3)_release) && \
+  test -f $(2)
+
 $(ECO_DIR)/route.odb: $(ECO_DIR)/route.stamp
 	@echo "== txeq_eco: route"
-	$(call eco_python,$(SCRIPTS_DIR)/eco_route.py,4_route)
+	$(call eco_route_rounds,$(ECO_DIR)/prerepaired.odb,$@,4_route)
 
 $(ECO_DIR)/route.spef: $(ECO_DIR)/route.odb $(SCRIPTS_DIR)/top_extract.tcl
 	@echo "== txeq_eco: extraction"
@@ -145,21 +184,22 @@ $(ECO_DIR)/repaired.odb: export ECO_NETS := $(ECO_REPORTS)/eco_nets.txt
 $(ECO_DIR)/repaired.odb: export SDC_FILE := $(TOP_FUNC_SDC)
 $(ECO_DIR)/repaired.odb: $(ECO_DIR)/repair.stamp
 	@echo "== txeq_eco: repair"
-	ECO_VIEW=SS ECO_INPUT=route ECO_OUTPUT=repair_ss $(call eco_openroad,$(SCRIPTS_DIR)/eco_repair.tcl,5_repair_SS)
-	ECO_VIEW=FF ECO_INPUT=repair_ss ECO_OUTPUT=repair_ff $(call eco_openroad,$(SCRIPTS_DIR)/eco_repair.tcl,5_repair_FF)
-	ECO_VIEW=shift ECO_INPUT=repair_ff ECO_OUTPUT=repaired $(call eco_openroad,$(SCRIPTS_DIR)/eco_repair.tcl,5_repair_shift)
+	ECO_VIEW=SS ECO_INPUT=route ECO_OUTPUT=repair_ss ECO_REPORT_NAME=repair_SS \
+	  $(call eco_openroad,$(SCRIPTS_DIR)/eco_repair.tcl,5_repair_SS)
+	ECO_VIEW=FF ECO_INPUT=repair_ss ECO_OUTPUT=repair_ff ECO_REPORT_NAME=repair_FF \
+	  $(call eco_openroad,$(SCRIPTS_DIR)/eco_repair.tcl,5_repair_FF)
+	ECO_VIEW=shift ECO_INPUT=repair_ff ECO_OUTPUT=repaired ECO_REPORT_NAME=repair_shift \
+	  $(call eco_openroad,$(SCRIPTS_DIR)/eco_repair.tcl,5_repair_shift)
 
 ## Route of what the repair touched, the clock trunk held again
 
 $(ECO_DIR)/eco.stamp: $(ECO_DIR)/repaired.odb FORCE
-	@$(STAMP) $@ $< $(SCRIPTS_DIR)/eco_route.py $(ECO_SETTINGS)
+	@$(STAMP) $@ $< $(SCRIPTS_DIR)/eco_route.py $(SCRIPTS_DIR)/eco_release.py $(SCRIPTS_DIR)/eco_route_shapes.py \
+	  $(ECO_SETTINGS)
 
-$(ECO_DIR)/eco.odb: export ECO_ROUTE_INPUT := $(ECO_DIR)/repaired.odb
-$(ECO_DIR)/eco.odb: export ECO_ROUTE_OUTPUT := $(ECO_DIR)/eco.odb
-$(ECO_DIR)/eco.odb: export ECO_ROUTE_REPORT := $(ECO_REPORTS)/eco_drc.rpt
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	@echo "== txeq_eco: route after repair"
-	$(call eco_python,$(SCRIPTS_DIR)/eco_route.py,6_route)
+	$(call eco_route_rounds,$(ECO_DIR)/repaired.odb,$@,6_route)
 
 ## Fill, final database and GDS, as release 1.0's
 

@@ -156,7 +156,7 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 
 # List the view's new and resized cells and the nets left to route
-set handle [open $::env(REPORT_DIR)/eco_repair_$view.txt w]
+set handle [open $::env(REPORT_DIR)/$::env(ECO_REPORT_NAME).txt w]
 foreach inst $changed_insts {
   set name [$inst getName]
   set kind [expr {[dict exists $before_insts $name] ? "resized" : "added"}]
