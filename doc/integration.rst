@@ -802,6 +802,13 @@ Scan
 
 The block has 40 chains on its north edge. Chains 0 to 31 are the lanes' own, four for each lane in the order ``u_lane_xi0``, ``u_lane_xi1``, ``u_lane_xq0``, ``u_lane_xq1``, ``u_lane_yi0``, ``u_lane_yi1``, ``u_lane_yq0``, ``u_lane_yq1``. Chains 32 to 39 are the top's. Shift with ``test_mode`` and ``scan_en`` high and ``scan_clk`` at up to 200 MHz. The scan flip-flops have an inverting output only, so a chain inverts a pattern once for every stage, and the chain report gives each chain's length and polarity.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the malformed packet count in bits ``[27:22]`` of the ``STATUS`` word, which read 0 in release 1.0. A ``STATUS`` returns it and clears it, and a reset of the quarter-rate domain clears it. Every other bit, command, latency and port timing is that of release 1.0, and so are the ports, the pin places and the outline.
+
+The change was made as an ECO on release 1.0's routed top. The lanes, the floorplan and the clock tree are kept, and every cell of release 1.0 keeps its place. The six count registers are stitched into chain 33 right after ``u_packet_port.framing_error_q``, so that chain is six stages longer than in release 1.0. Take each chain's length and polarity from the chain report of the release that you integrate.
+
 What remains for the integrator
 -------------------------------
 

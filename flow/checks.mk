@@ -50,5 +50,14 @@ $(TARGETS_DIR)/bad_flow/Makefile: Makefile $(wildcard flow/*.mk flow/*/config.mk
 	sed -i 's/^TOP_MAX_ROUTING_LAYER := M7$$/TOP_MAX_ROUTING_LAYER := M8/' $(@D)/flow/txeq/config.mk
 	grep -q '^TOP_MAX_ROUTING_LAYER := M8$$' $(@D)/flow/txeq/config.mk
 
-check-targets-bad: $(TARGETS_DIR)/bad_lane/gpl.odb $(TARGETS_DIR)/bad_top/none.odb $(TARGETS_DIR)/bad_flow/Makefile
+# Copy the flow settings with a Python stage of the top routing up to M8
+$(TARGETS_DIR)/bad_flow_py/Makefile: Makefile $(wildcard flow/*.mk flow/*/config.mk flow/txeq_lane/outline.tcl flow/scripts/*)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r Makefile flow $(@D)/
+	sed -i 's/set_routing_layers -signal {bottom}-{top}/set_routing_layers -signal {bottom}-M8/' $(@D)/flow/scripts/eco_route.py
+	grep -q 'set_routing_layers -signal {bottom}-M8' $(@D)/flow/scripts/eco_route.py
+
+check-targets-bad: $(TARGETS_DIR)/bad_lane/gpl.odb $(TARGETS_DIR)/bad_top/none.odb $(TARGETS_DIR)/bad_flow/Makefile \
+  $(TARGETS_DIR)/bad_flow_py/Makefile
 	OPENROAD=$(OPENROAD) $(PYTHON) tests/cases/targets_bad.py tests/cases/targets_bad.txt $(TARGETS_DIR)

@@ -201,6 +201,11 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	@echo "== txeq_eco: route after repair"
 	$(call eco_route_rounds,$(ECO_DIR)/repaired.odb,$@,6_route)
 
+## The ECO's own lists of changed cells and nets, against release 1.0's routed top
+
+$(ECO_REPORTS)/eco_changes.txt: $(ECO_DIR)/eco.odb $(SCRIPTS_DIR)/eco_lists.py
+	ECO_START_ODB=$(ECO_START) ECO_FINAL_ODB=$< ECO_LISTS=$@ $(call eco_python,$(SCRIPTS_DIR)/eco_lists.py,6_lists)
+
 ## Fill, final database and GDS, as release 1.0's
 
 $(ECO_DIR)/final.stamp: $(ECO_DIR)/eco.odb FORCE
@@ -226,7 +231,7 @@ $(ECO_REPORTS)/routed.png: $(ECO_DIR)/final.odb $(SCRIPTS_DIR)/top_routed_pictur
 .PHONY: eco eco-route eco-repair
 eco-route: $(ECO_DIR)/route.spef
 eco-repair: $(ECO_DIR)/repaired.odb
-eco: $(ECO_DIR)/final.gds $(ECO_REPORTS)/routed.png
+eco: $(ECO_DIR)/final.gds $(ECO_REPORTS)/routed.png $(ECO_REPORTS)/eco_changes.txt
 
 ## Sign-off of release 1.1 and the project's own figures on the ECO's layout
 

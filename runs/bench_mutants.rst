@@ -100,3 +100,31 @@ The verdict lines of the last runs were::
     make sim-probes-bad: sim-probes-bad: all three bad inputs failed as expected
 
 The twelve bench runs take 3.1 s together at the top (2.9 s at the lane level), against 40 s, and the top's coverage stays at 100% of lines and branches. ``gatesim`` was not run, because this clone holds no synthesized or final netlist, so the scan_clock run has not yet run on a netlist, and ``make ci`` was not run as a whole. The lane probes' kills count only at the lane level and not at a release, and the lane level's own bench alone still misses mutants 25 and 101.
+
+Lane bench and gate probes (release 1.1)
+----------------------------------------
+
+Two benches answer the survivors above. The lane now has a testbench at its own ports (``tb/txeq_lane_tb.sv``), driven from the reference model's lane vectors (``model/make_lane_vectors.py``) and checking ``dac_o`` and ``dac_valid_o`` on every edge, through and after each reset and in mid-traffic. It is the lane's main bench. The top gained a gate probe build of its testbench (``tb/txeq_gate_probes.svh``, define ``TXEQ_GATE_PROBES``), with a probe bound to every clock gate cell that fails on an edge of a branch gate while the block is squelched, drained and idle, and on a missing edge where the branch runs. It is an extra bench, so it counts in the mutant and coverage checks of an ordinary run and not in a ``--release`` run.
+
+The mutant runs, each in an output folder of its own at the commits that added the benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Caught (all, control)
+     - Survivors
+   * - lane, default draw, lane bench
+     - 30 of 30, 20 of 20, all by the lane's own bench
+     - none; mutant 25 is caught by the ``reset`` run
+   * - lane, ``--seed 2``, lane bench
+     - 30 of 30, 20 of 20
+     - none; mutant 101 is caught by the ``taps`` run from signoff's random start, and by the mid-traffic resets of ``reset`` and ``random`` on a planted copy
+   * - top, default draw, with gate probes
+     - 30 of 30, 20 of 20 (96.7% and 95.0% by the top's own bench alone)
+     - none; the probes catch mutants 9 (lane YQ gate test enable inverted) and 91 (lane enable held on)
+   * - top, ``--seed 2``, with gate probes
+     - 28 of 30, 18 of 20
+     - 8, 18, 98 and 106, as above; the probes catch mutant 11 (gear YQ gate test enable inverted)
+
+At a ``--release`` run of the top, the probes do not count, so mutants 9 and 91 still survive the top's own bench there. At the lane, the own bench catches both 25 and 101, so a lane release run no longer rests on the probes. Hand-planted faults fail the new benches: lane faults 25 and 101 in a scratch copy of ``rtl/txeq_lane.sv``, and in the top an inverted gear XI test enable, capture enables reduced to ``half_tick``, an open lane YQ gate and a capture enable without ``capture_work``.

@@ -269,6 +269,13 @@ def flow_settings(level):
                 where = f"{relative}:{number}"
                 for name, value in re.findall(r"^\s*set\s+(\w+)\s+(\$(?:::)?env\(\w+\))\s*$", code):
                     variables[name] = value
+                # Follow Python names set from the environment, and write an f-string's fields as Tcl reads
+                if path.endswith(".py"):
+                    for name, value in re.findall(r"^\s*(\w+)\s*=\s*env\[[\"'](\w+)[\"']\]\s*$", code):
+                        variables[name] = f"$::env({value})"
+                    code = re.sub(r"\{env\[[\"'](\w+)[\"']\]\}", r"$::env(\1)", code)
+                    code = re.sub(r"\{(\w+)\}", r"$\1", code)
+                    code = re.sub(r"[\"']\)", " ", code)
                 for option, value in re.findall(r"-(signal|clock)\s+\{?([^\s}]+)\}?", code) \
                         if "set_routing_layers" in code else []:
                     parts = re.findall(r"\$(?:::)?env\(\w+\)|\$\w+|[^-$]+", value)
