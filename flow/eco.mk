@@ -81,6 +81,7 @@ $(ECO_DIR)/%: export REPAIR_SLEW_MARGIN_PCT := $(TOP_REPAIR_SLEW_MARGIN_PCT)
 $(ECO_DIR)/%: export ECO_SLEW_MARGIN_PCT := $(TOP_ECO_SLEW_MARGIN_PCT)
 $(ECO_DIR)/%: export ECO_HOLD_MARGIN_PS := $(TOP_ECO_HOLD_MARGIN_PS)
 $(ECO_DIR)/%: export ECO_ROUTE_ITERATIONS := $(ECO_ROUTE_ITERATIONS)
+$(ECO_DIR)/%: export ECO_HOLD_TRUNK := $(ECO_HOLD_TRUNK)
 
 eco_openroad = timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) 2>&1 | tee $(ECO_LOGS)/$(2).log
 eco_python = timeout $(STAGE_TIMEOUT) $(OPENROAD) -python -exit -threads $(THREADS) $(1) 2>&1 | tee $(ECO_LOGS)/$(2).log
