@@ -196,11 +196,17 @@ $(ECO_DIR)/repaired.odb: $(ECO_DIR)/repair.stamp
 
 $(ECO_DIR)/eco.stamp: $(ECO_DIR)/repaired.odb FORCE
 	@$(STAMP) $@ $< $(SCRIPTS_DIR)/eco_route.py $(SCRIPTS_DIR)/eco_release.py $(SCRIPTS_DIR)/eco_route_shapes.py \
-	  $(ECO_SETTINGS)
+	  $(SCRIPTS_DIR)/eco_open_nets.py $(ECO_SETTINGS)
 
+# The route runs only when the repair left nets without wires, since each route also routes the trunk again.
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	@echo "== txeq_eco: route after repair"
-	$(call eco_route_rounds,$(ECO_DIR)/repaired.odb,$@,6_route)
+	rm -f $(ECO_REPORTS)/repaired_open_nets.txt
+	ECO_ROUTE_INPUT=$(ECO_DIR)/repaired.odb ECO_OPEN_NETS=$(ECO_REPORTS)/repaired_open_nets.txt \
+	  $(call eco_python,$(SCRIPTS_DIR)/eco_open_nets.py,6_open_nets)
+	open_nets=$$(cat $(ECO_REPORTS)/repaired_open_nets.txt); \
+	if [[ $$open_nets == 0 ]]; then echo "eco: the repair changed no net, the repaired database is the ECO's"; \
+	  cp $(ECO_DIR)/repaired.odb $@; else $(call eco_route_rounds,$(ECO_DIR)/repaired.odb,$@,6_route); fi
 
 ## The ECO's own lists of changed cells and nets, against release 1.0's routed top
 

@@ -1,0 +1,64 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the malformed packet count to the ``STATUS`` word as an ECO on release 1.0's routed top. The ECO ran with ``make eco THREADS=10`` in the working checkout, whose ``build/txeq`` and ``build/txeq_lane`` were copies of run release_1_0's build (commit 87e901e), so that make read release 1.0's routed top before fill (``build/txeq/eco.odb``) and made none of release 1.0's stages again. The run is eco_1_1.
+
+Logic
+-----
+
+The RTL change is ``eco/rtl.patch``: six registers ``malformed_count_q`` in the packet port, cleared by the quarter-rate reset and by a ``STATUS``, counting each word that raises the framing error, and the count in status bits ``[27:22]``. ``make eco-synth`` synthesizes the patched copy as release 1.0's top was synthesized, into the reference netlist ``build/txeq_eco/synth.v``, whose parser state machine has the same one-hot code as release 1.0's (``HEADER`` in bit 1, ``COLLECT`` in bit 3).
+
+The insertion (``flow/scripts/eco_insert.py``) adds 81 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Source
+   * - count registers ``u_packet_port.malformed_count_q[5:0]``
+     - 6
+     - ``SDFHx1_ASAP7_75t_R``, named as in the reference netlist
+   * - next-state logic of the count
+     - 58
+     - the fan-in cone of each count register's D in the reference netlist, down to registers and ports
+   * - status merge into ``response_data_q[27:22]``
+     - 17
+     - ``eco/status_merge.sv``, mapped by ``flow/scripts/eco_map.tcl``
+
+The decode reads only named registers and ports: ``state_q[1]`` and ``state_q[3]``, ``ready_q``, ``word_index_q[2:0]``, ``qtr_reset``, the count itself, ``pkt_in_valid_i``, ``pkt_in_last_i`` and ``pkt_in_data_i[31:28]`` behind their input buffers. A first count decode written by hand from the packet port's terms failed sign-off's equivalence check on all six count registers, while its status merge passed. Its difference from the reference was not run down; the copied cone replaced it, and equivalence then passed (``PASS equiv 6 of 6 items passed``).
+
+The new cells were legalized with every start cell locked, all within 6.8 um of the response register's status bits. The count registers take the clock leaf and scan enable of ``framing_error_q`` and follow it in its chain (chain 33), ahead of ``switch_start``. 103 nets touched the new cells, and the incremental global route released 17 more whose wires crossed the new cells' sites.
+
+Repair before the route
+-----------------------
+
+The repair sessions (``flow/scripts/eco_repair.tcl``) read sign-off's function constraints at SS and at FF and the shift constraints at both corners, each with release 1.0's wires extracted. They reproduce release 1.0's sign-off figures, so the function hold at FF that release 1.0's ECO left at +2.0 ps is repaired here::
+
+    eco_repair: SS before repair     worst slack max 147.9   worst slack min 13.2
+    eco_repair: FF before repair     worst slack max 276.1   worst slack min 2.0
+    eco_repair: shift before repair  worst slack min 2.2
+
+The FF session added one hold buffer and the shift session three, inside the ECO's 5 ps hold margin. The slew pass at SS holds the ECO's own nets to the flow's 25% margin and every net to the ECO's 5%, and found nothing to repair.
+
+Clock trunk
+-----------
+
+Release 1.0's ECO routed the clock trunk again because the router flagged the trunk's kept wires in a new session. The cause is in how the router reads a kept wire back: it skips the wire's per-path rule entries, which carry the trunk's non-default rule of three widths on M6 and M7, and gives every segment its layer's default width. The trunk's wide segments then come back at a third of their width, with their vias sticking out of them, and the router reports spacing and rectangle faults on them and routes them again.
+
+The ECO's route therefore held the trunk as special wires for the route: each of the nine trunk nets was made special, with every shape of its wire copied as a special wire at its true width, and its guides set aside. Two runs were made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Route
+     - Outcome
+   * - 1, 8 threads
+     - 1,633 violations after the first iteration, 0 after the 16th, 81 minutes on a loaded machine
+     - the process aborted with ``corrupted size vs. prev_size in fastbins`` as the router ended, with the trunk released in the same session; no database was written
+   * - 2, 10 threads, the trunk released in a session of its own
+     - 1,573 violations after the first iteration, 0 after the 15th, 50 minutes
+     - the same abort right after the router's last line, before any statement of the script; no database was written
+
+Both runs show that the trunk can be held through the route, but the router does not survive special nets that carry a wire of their own. A third form, which holds the trunk in a scratch session read from the DEF and splices the routed nets back, was not tried for lack of time. The ECO therefore routes the trunk again with the touched nets, as release 1.0's ECO does (``ECO_HOLD_TRUNK := 0``), and every clock figure is measured again on its layout below.
