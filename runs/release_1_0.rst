@@ -46,7 +46,7 @@ The flow repeated run make_signoff_2d19a7b and run top_closure_eco to the cell. 
 
 The router's violations fell from 298 to 6, 2, 1, 1 and 0 over six iterations, as in run top_closure_eco. The route stage's whole detailed route took 49:47 on the same 10 threads. No full reroute was needed.
 
-The routed pictures that the run drew (``build/txeq/reports/routed.png`` and ``build/txeq_lane/reports/routed.png``) have the same SHA-256 digests as the committed ``doc/images/txeq_routed.png`` and ``doc/images/txeq_lane_routed.png``, so the committed pictures are this run's.
+The routed pictures that the run drew (``build/txeq/reports/routed.png`` and ``build/txeq_lane/reports/routed.png``) have the same SHA-256 digests as the committed ``doc/images/txeq_routed_1_0.png`` (``doc/images/txeq_routed.png`` at commit 87e901e) and ``doc/images/txeq_lane_routed.png``, so the committed pictures are this run's.
 
 Figures
 ~~~~~~~
