@@ -263,18 +263,26 @@ idle-ratio-eco:
 	$(SIGNOFF) run signoff/txeq_lane.toml --only power -D power_run=idle -j $(THREADS) --out $(ECO_IDLE_DIR)/txeq_lane
 	$(SIGNOFF) run signoff/txeq_eco.toml --only power -D power_run=idle -j $(THREADS) --out $(ECO_IDLE_DIR)/txeq_eco
 	$(IDLE_RATIO) --lane-workload $(LANE_SIGNOFF_DIR) --lane-idle $(ECO_IDLE_DIR)/txeq_lane \
-	  --top-workload $(ECO_SIGNOFF_DIR) --top-idle $(ECO_IDLE_DIR)/txeq_eco --out $(ECO_IDLE_DIR) \
+	  --top-workload $(ECO_SIGNOFF_DIR) --top-idle $(ECO_IDLE_DIR)/txeq_eco --top-name txeq_eco --out $(ECO_IDLE_DIR) \
 	  2>&1 | tee $(ECO_IDLE_DIR)/idle_ratio.log
 
 level-figures-eco:
 	$(MAKE) --no-print-directory level-figures TOP_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) TOP_DIR=$(ECO_DIR) \
-	  FIGURES_DIR=$(ECO_FIGURES_DIR)
+	  FIGURES_DIR=$(ECO_FIGURES_DIR) TOP_SIGNOFF_NAME=txeq_eco
 
 sim-scan-lane-eco:
 	$(MAKE) --no-print-directory sim-scan-lane SIMS_DIR=$(ECO_SIMS_DIR)
 
-sim-scan-top-eco:
-	$(MAKE) --no-print-directory sim-scan-top SIM_TOP_ODB=$(ECO_DIR)/final.odb SIMS_DIR=$(ECO_SIMS_DIR)
+# The ECO's chain report: release 1.0's, with the count flops in the chain that holds framing_error_q
+ECO_SCAN_CHAIN := 33
+
+$(ECO_REPORTS)/scan_chains.txt: $(TOP_REPORTS)/scan_chains.txt $(ECO_DIR)/inserted.odb scripts/eco_chain_report.py
+	$(PYTHON) scripts/eco_chain_report.py --start-report $(TOP_REPORTS)/scan_chains.txt \
+	  --insert-log $(ECO_LOGS)/3_insert.log --chain $(ECO_SCAN_CHAIN) --out $@
+
+sim-scan-top-eco: $(ECO_REPORTS)/scan_chains.txt
+	$(MAKE) --no-print-directory sim-scan-top SIM_TOP_ODB=$(ECO_DIR)/final.odb SIMS_DIR=$(ECO_SIMS_DIR) \
+	  SIM_TOP_REPORT=$(ECO_REPORTS)/scan_chains.txt
 
 # The reset simulation runs on the ECO's final netlist as sign-off wrote it
 sim-reset-eco:

@@ -10,6 +10,8 @@ IDLE_BAD_CASES ?= tests/cases/idle_bad.txt
 LEVEL_BAD_CASES ?= tests/cases/level_bad.txt
 
 IDLE_RATIO := $(PYTHON) scripts/idle_ratio.py
+# Name of the top's sign-off configuration that the level figures read
+TOP_SIGNOFF_NAME ?= txeq
 LEVEL_FIGURES := $(OPENROAD) -python -exit -threads 1 scripts/level_figures.py
 
 .PHONY: signoff signoff-lane signoff-top idle-ratio idle-ratio-lane level-figures handoff signoff-bad
@@ -49,7 +51,7 @@ $(FIGURES_DIR):
 level-figures: | $(FIGURES_DIR)
 	$(LEVEL_FIGURES) --lane-report $(LANE_SIGNOFF_DIR)/report.json --top-report $(TOP_SIGNOFF_DIR)/report.json \
 	  --lane-odb $(LANE_DIR)/final.odb --lane-start-odb $(LANE_DIR)/scan.odb --top-odb $(TOP_DIR)/final.odb \
-	  --out $(FIGURES_DIR) 2>&1 | tee $(FIGURES_DIR)/level_figures.log
+	  --top-name $(TOP_SIGNOFF_NAME) --out $(FIGURES_DIR) 2>&1 | tee $(FIGURES_DIR)/level_figures.log
 
 ## Everything from a clean checkout, in order
 # Every step runs even when an earlier one failed, and the target fails at the end if any did.

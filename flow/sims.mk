@@ -6,6 +6,7 @@ SIM_TIMEOUT ?= 600
 # Databases under test, the final one once it exists
 SIM_LANE_ODB ?= $(firstword $(wildcard $(LANE_DIR)/final.odb) $(LANE_DIR)/placed.odb)
 SIM_TOP_ODB ?= $(firstword $(wildcard $(TOP_DIR)/final.odb) $(TOP_DIR)/placed.odb)
+SIM_TOP_REPORT ?= $(TOP_REPORTS)/scan_chains.txt
 
 .PHONY: sim-reset sim-scan-lane sim-scan-top sims-bad sim-probes sim-probes-bad
 
@@ -25,7 +26,8 @@ sim-scan-lane: | $(SIMS_DIR)
 	  2>&1 | tee $(SIMS_DIR)/scan_lane.log
 
 sim-scan-top: | $(SIMS_DIR)
-	$(PYTHON) scripts/sim_scan.py --odb $(SIM_TOP_ODB) --lane-odb $(SIM_LANE_ODB) --out $(SIMS_DIR)/scan_top \
+	$(PYTHON) scripts/sim_scan.py --odb $(SIM_TOP_ODB) --lane-odb $(SIM_LANE_ODB) --top-report $(SIM_TOP_REPORT) \
+	  --out $(SIMS_DIR)/scan_top \
 	  --timeout $(SIM_TIMEOUT) 2>&1 | tee $(SIMS_DIR)/scan_top.log
 
 ## Bad inputs, each of which must fail on the check that it breaks

@@ -62,3 +62,28 @@ The ECO's route therefore held the trunk as special wires for the route: each of
      - the same abort right after the router's last line, before any statement of the script; no database was written
 
 Both runs show that the trunk can be held through the route, but the router does not survive special nets that carry a wire of their own. A third form, which holds the trunk in a scratch session read from the DEF and splices the routed nets back, was not tried for lack of time. The ECO therefore routes the trunk again with the touched nets, as release 1.0's ECO does (``ECO_HOLD_TRUNK := 0``), and every clock figure is measured again on its layout below.
+
+Run eco_1_1
+-----------
+
+``make signoff-eco THREADS=10`` ran from a clean clone of commit b7cadb0 under ``/var/cache``, with the locked limits beside the clone, from 09:13 UTC for 7,383 s, exit status 2. The target's own summary (``build/signoff_eco_steps/summary.txt``)::
+
+    lane-finish    pass    449 s  layout_image: build/txeq_lane/reports/routed.png 1024 x 601 pixels, 172074 bytes
+    signoff-lane   pass    233 s  SIGNOFF PASS txeq_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, f
+    top-route-all  pass   2701 s  utilization_pct            47
+    eco            pass   2461 s  eco_lists: 85 cell added, 1 cell resized, 0 cell moved, 0 cell removed, 367 net rerouted
+    signoff-eco-top FAIL    848 s  SIGNOFF FAIL txeq_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt,
+    flat-timing-eco pass    250 s  flat_timing: PASS (0 misses, 0 errors), figures in build/flat_eco/txeq/flat_timing.json
+    idle-ratio-eco FAIL    229 s  SIGNOFF PARTIAL txeq_eco (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants
+    level-figures-eco FAIL      3 s  7 passed, 1 failed
+    sim-scan-lane-eco pass      7 s  4 passed, 0 failed
+    sim-scan-top-eco FAIL    182 s  39 passed, 1 failed
+    sim-reset-eco  pass     20 s  49 passed, 0 failed
+
+The ECO step made release 1.1's layout with the clock trunk routed again. Its own lists::
+
+    eco_lists: 85 cell added, 1 cell resized, 0 cell moved, 0 cell removed, 367 net rerouted
+
+The resized start cell is ``u_packet_port.state_q[3]`` (``SDFHx1`` to ``SDFHx2``), in place. Sign-off's ``[frozen]`` figures were ``cells_added`` 85, ``cells_moved`` 0, ``cells_removed`` 0, ``cells_resized`` 1 and ``nets_rerouted`` 361; the 6 nets between the two net counts were not run down. The goals in ``signoff/txeq_eco.toml`` take the ECO's own counts.
+
+The sign-off step passed every check but ``record`` (``runs/signoff.csv has no row for txeq_eco``), equivalence (6 of 6), gatesim (24 of 24), bench, coverage, mutants, slack, clocks, electrical, frozen, DRC and LVS among them. The idle ratio and level figure steps failed on their scripts, which accepted only a report named ``txeq``; the top scan step failed on chain 33, whose expected length came from release 1.0's chain report (402) while the ECO's chain holds 408, and whose output then came six shifts early. The scripts now take ``--top-name`` and the ECO writes its own chain report (``scripts/eco_chain_report.py``); these three steps have not been run again, and the route's iterations, the repair figures after the route and the before-and-after table against release_1_0 are not yet written here.

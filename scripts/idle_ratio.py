@@ -145,13 +145,14 @@ def main():
     parser.add_argument("--top-workload", help="signoff output folder of the top's workload run")
     parser.add_argument("--top-idle", help="signoff output folder of the top's idle run")
     parser.add_argument("--lane-only", action="store_true", help="judge the lane alone, with no top")
+    parser.add_argument("--top-name", default="txeq", help="name of the top's sign-off configuration (txeq_eco for release 1.1)")
     parser.add_argument("--out", required=True, help="folder for idle_ratio.json")
     args = parser.parse_args()
     print("idle_ratio: standard-cell power of test=idle against test=workload, SRAMs left out", flush=True)
 
     levels = [("lane", LANE, args.lane_workload, args.lane_idle)]
     if not args.lane_only:
-        levels.append(("top", "txeq", args.top_workload, args.top_idle))
+        levels.append(("top", args.top_name, args.top_workload, args.top_idle))
     measured = {}
     try:
         for key, level, workload, idle in levels:

@@ -266,7 +266,7 @@ def drops(data, path):
 
 def measure_ir(args, figures):
     lane = drops(read_report(args.lane_report, LANE, args.lane_odb), args.lane_report)
-    top = drops(read_report(args.top_report, "txeq", args.top_odb), args.top_report)
+    top = drops(read_report(args.top_report, args.top_name, args.top_odb), args.top_report)
     if lane.keys() != top.keys():
         raise Unreadable(f"the lane's rails {', '.join(sorted(lane))} differ from the top's {', '.join(sorted(top))}")
     figures["ir_drop"] = {}
@@ -285,6 +285,7 @@ def main():
     parser.add_argument("--lane-odb", required=True, help="the lane's final database")
     parser.add_argument("--lane-start-odb", required=True, help="the lane's database after scan swap")
     parser.add_argument("--top-odb", required=True, help="the top's final database")
+    parser.add_argument("--top-name", default="txeq", help="name of the top's sign-off configuration (txeq_eco for release 1.1)")
     parser.add_argument("--out", required=True, help="folder for level_figures.json")
     args = parser.parse_args()
 

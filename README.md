@@ -4,9 +4,12 @@ Findlay-TXEQ is the AMUX DAC precompensation block of a coherent optical transmi
 
 ![Routed top level](doc/images/txeq_routed.png)
 
-The routed top (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq/final.odb` of run release_1_0 (commit 87e901e), with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`. Both pictures were drawn again by that run and are the committed files byte for byte.
+The routed top of release 1.1's ECO (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq_eco/final.odb` of run eco_1_1, with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`, and release 1.0's top in `doc/images/txeq_routed_1_0.png`.
 
-Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels (`SIGNOFF PASS txeq_lane: 28 passed`, `SIGNOFF PASS txeq: 30 passed`), and every own script passed: flat timing with insertion, skew and crossings, the idle ratio, the level figures, both scan shift simulations and the reset simulation. In the same clone, `signoff run --release` then passed at both levels, and `make handoff RELEASE_RUN=release_1_0` and `make handoff-check` collected and checked the hand-off views. The steps, times and verdicts are in `runs/release_1_0.rst`. The commits after 87e901e change only documents. Hold in scan shift and slew are repaired at the clock tree and global route, where they arise, and the top's ECO adds 20 hold buffers and routes again only the nets that they touch, those of the cells beside them and the clock trunk. The RTL is frozen at commit 18f1a73 (see the specification, RTL freeze).
+There are two releases:
+
+- Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels, and every own script passed. `signoff run --release` then passed at both levels, and the hand-off views were collected and checked (`runs/release_1_0.rst`). `make signoff` still builds release 1.0 from the frozen RTL and scripts.
+- Release 1.1 adds the malformed packet count in bits `[27:22]` of the `STATUS` word, and changes nothing else at the ports. It is made as an ECO on release 1.0's routed top: the RTL and testbench change are patches in `eco/`, and `make eco` applies the change to release 1.0's routed database before fill, with the lanes, the floorplan and every start cell kept. Run eco_1_1 (`make signoff-eco THREADS=10` from a clean clone of commit b7cadb0, 7,383 s) built release 1.0 again, made the ECO in 2,461 s (85 cells added, 4 of them hold buffers, 1 start cell resized in place, none moved; 367 nets with changed wires in the ECO's list, 361 in sign-off's `[frozen]` figure), and its whole sign-off run passed 30 checks, equivalence, gatesim and the frozen table among them, and failed only `record`, since `runs/signoff.csv` had no row for `txeq_eco` yet. Flat timing, the lane scan simulation and the reset simulation passed on the ECO's layout. The idle ratio and level figures steps failed because their scripts read only a run named `txeq`, and the top scan simulation failed on chain 33, because it was given release 1.0's chain report (402 flops) for the ECO's chain of 408; both are fixed since (`--top-name`, `scripts/eco_chain_report.py`) and not yet run again. Release 1.1 is therefore not signed off: no `--record` or `--release` run of `txeq_eco` has been made, and the clock trunk is routed again by the ECO, as in release 1.0 (see Open items and `runs/release_1_1_eco.rst`).
 
 ## Targets and results
 
@@ -35,13 +38,16 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it. On a clean clone of commit b9a4e7d, with an empty environment and `CI_THREADS=4`, it passed in 34 minutes.
+It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it. On a clean clone of commit b7cadb0, with an empty environment and `CI_THREADS=5`, beside a 10-thread flow run, it passed in 1,007 s (17 minutes); release 1.0's commit b9a4e7d took 34 minutes on 4 threads, and the steps now run side by side within `CI_THREADS`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). It takes about three and a half hours: from a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad`. `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`. `make help` lists the flow's main targets by level and stage. `build/` holds every generated file.
 
 ## Open items
+
+Release 1.1 (the malformed packet count, as an ECO) is open: its sign-off configuration `signoff/txeq_eco.toml` has not yet had a `--record` run, so no run has given it SIGNOFF PASS, and no `--release` run was made for it or for the lane with its new bench. The ECO routes the clock trunk again with the touched nets, after two runs that held the trunk as special wires routed clean but ended with the router aborting and no database (`runs/release_1_1_eco.rst`); the third try was not made. A first hand-written count decode failed equivalence on the six count registers and was replaced by the reference netlist's cone; its difference was not run down. The ECO's own net list counts 367 nets with changed wires and sign-off's `[frozen]` figure 361; the difference was not run down.
+
 
 `signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_0. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs of release_1_0.
 
