@@ -87,3 +87,11 @@ The ECO step made release 1.1's layout with the clock trunk routed again. Its ow
 The resized start cell is ``u_packet_port.state_q[3]`` (``SDFHx1`` to ``SDFHx2``), in place. Sign-off's ``[frozen]`` figures were ``cells_added`` 85, ``cells_moved`` 0, ``cells_removed`` 0, ``cells_resized`` 1 and ``nets_rerouted`` 361; the 6 nets between the two net counts were not run down. The goals in ``signoff/txeq_eco.toml`` take the ECO's own counts.
 
 The sign-off step passed every check but ``record`` (``runs/signoff.csv has no row for txeq_eco``), equivalence (6 of 6), gatesim (24 of 24), bench, coverage, mutants, slack, clocks, electrical, frozen, DRC and LVS among them. The idle ratio and level figure steps failed on their scripts, which accepted only a report named ``txeq``; the top scan step failed on chain 33, whose expected length came from release 1.0's chain report (402) while the ECO's chain holds 408, and whose output then came six shifts early. The scripts now take ``--top-name`` and the ECO writes its own chain report (``scripts/eco_chain_report.py``); these three steps have not been run again, and the route's iterations, the repair figures after the route and the before-and-after table against release_1_0 are not yet written here.
+
+In the same clone, at commit 19f41c0 with the idle ratio's database comparison since changed (a whole run also lists the ``[frozen]`` start database, which a power-only run doesn't read, so the two runs are now held to the databases that both read), the three failed steps were run again on the build of eco_1_1, each on its own:
+
+- ``make sim-scan-top-eco``: 40 passed, 0 failed, chain 33 at 408 flops from the ECO's chain report. Its first run above, on release 1.0's report, is the check's failing case on a bad input.
+- ``make level-figures-eco``: 9 passed, 0 failed; summed IR drop VDD 1.177% (0.154 + 1.023), VSS 1.673% (0.148 + 1.526).
+- ``make idle-ratio-eco`` (the power runs) and ``scripts/idle_ratio.py`` by hand on them: ``PASS idle ratio: 6.01 %`` of the workload's standard-cell power (lanes 0.0044 of 5.3308 mW each, the top's own cells 3.0681 of 9.0178 mW), against 5.06% in run release_1_0. The lane's figures now come from the lane's own bench. How much of the change comes from that bench and how much from the count's logic on the packet branch was not separated. Run with the lane's report given as the top's, the script fails as it should (``is the run of 'txeq_lane', not txeq_eco``).
+
+The flat timing step of eco_1_1 passed with SS skews of 77.0 ps (``clk_fast``), 54.3 ps (``clk_half``), 77.6 ps (``clk_qtr``) and 96.7 ps (``scan_clk`` in shift), the same to 0.1 ps as release_1_0's, although the trunk was routed again. The other clock and hold figures of the flat run are in ``build/flat_eco/txeq/flat_timing.json``. They have not yet been copied here.

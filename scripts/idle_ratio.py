@@ -124,8 +124,11 @@ def measure(folder, level, run):
 
 # Hold both runs to one database, and each window to the one that the bench printed in the level's whole run
 def check_runs(runs):
+    # A whole run also lists the start database of a [frozen] table, which a power-only run doesn't read,
+    # so the databases that both runs read must exist and agree
     databases = [runs[name].pop("databases") for name in ("workload", "idle")]
-    if not databases[0] or databases[0] != databases[1]:
+    shared = sorted(set(databases[0]) & set(databases[1]))
+    if not shared or any(databases[0][name] != databases[1][name] for name in shared):
         raise Unreadable(f"{runs['idle']['report']} was not made on the database of {runs['workload']['report']}")
     printed = runs["workload"].pop("bench")
     runs["idle"].pop("bench")
