@@ -27,6 +27,27 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.stamp
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
 
+## Malformed packet decode against the patched packet port
+
+SBY ?= sby
+DECODE_THREADS ?= 3
+DECODE_PREFIX := $(ECO_DIR)/decode_check
+decode_check = DECODE_SOURCES=$(abspath $(ECO_SRC)) $(SBY) -f -j $(DECODE_THREADS) --prefix $(DECODE_PREFIX) \
+  eco/decode_check.sby $(1)
+
+.PHONY: eco-decode-check eco-decode-check-bad
+
+# Prove the decode and the count by induction, then reach a long tap write and a read of two counts
+eco-decode-check: $(ECO_SRC)/patched | $(ECO_DIR)
+	@echo "== txeq_eco: malformed packet decode check"
+	$(call decode_check,prove cover)
+
+# The decode that reads dropped words must fail on the decode assertion
+eco-decode-check-bad: $(ECO_SRC)/patched | $(ECO_DIR)
+	@echo "== txeq_eco: malformed packet decode check, bad decode"
+	$(call decode_check,bad)
+	grep 'failed assertion .*decode_check.decode_matches' $(DECODE_PREFIX)_bad/logfile.txt
+
 ## Reference netlist, the patched RTL synthesized as release 1.0's top was
 
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))

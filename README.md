@@ -42,11 +42,13 @@ It runs the reference model's self-test, the sign-off command's lock, design, be
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). It takes about three and a half hours: from a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad`. `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
 
-The project needs these tools, all installed on the build machine: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`. `make help` lists the flow's main targets by level and stage. `build/` holds every generated file.
+`make eco-decode-check` proves on the patched packet port that the malformed packet decode written from the interface document (`eco/malformed_decode.sv`) equals the port's `framing_error` pulse, and that the count follows it, by k-induction with SymbiYosys. It also reaches a tap write found malformed on its ninth word and a `STATUS` that reads two. `make eco-decode-check-bad` runs the same check on a decode that also reads the words dropped after a reset (`tests/cases/malformed_decode_bad.sv`) and passes only when the decode assertion fails.
+
+The project needs these tools, all installed on the build machine: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`. `make help` lists the flow's main targets by level and stage. `build/` holds every generated file.
 
 ## Open items
 
-Release 1.1 (the malformed packet count, as an ECO) is open: its sign-off configuration `signoff/txeq_eco.toml` has not yet had a `--record` run, so no run has given it SIGNOFF PASS, and no `--release` run was made for it or for the lane with its new bench. The ECO routes the clock trunk again with the touched nets, after two runs that held the trunk as special wires routed clean but ended with the router aborting and no database (`runs/release_1_1_eco.rst`); the third try was not made. A first hand-written count decode failed equivalence on the six count registers and was replaced by the reference netlist's cone; its difference was not run down. The ECO's own net list counts 367 nets with changed wires and sign-off's `[frozen]` figure 361; the difference was not run down.
+Release 1.1 (the malformed packet count, as an ECO) is open: its sign-off configuration `signoff/txeq_eco.toml` has not yet had a `--record` run, so no run has given it SIGNOFF PASS, and no `--release` run was made for it or for the lane with its new bench. The ECO routes the clock trunk again with the touched nets, after two runs that held the trunk as special wires routed clean but ended with the router aborting and no database (`runs/release_1_1_eco.rst`); the third try was not made. A first hand-written count decode failed equivalence on the six count registers and was replaced by the reference netlist's cone. That decode was not kept, so its difference was not run down. The decode written from the interface document is proven equal to the patched port's `framing_error` (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts. A decode that takes ready from `pkt_in_ready_o` instead of `ready_q` differs from it while `qtr_reset_fast` or `qtr_reset_async` is high and `qtr_reset` is not yet, a window that the following `qtr_reset` clears. The ECO's own net list counts 367 nets with changed wires and sign-off's `[frozen]` figure 361; the difference was not run down.
 
 
 `signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_0. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs of release_1_0.
