@@ -316,7 +316,7 @@ sim-reset-eco:
 # summary are those of make signoff.
 
 SIGNOFF_ECO_STEPS := lane-finish signoff-lane top-route-all eco signoff-eco-top flat-timing-eco idle-ratio-eco \
-  level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco
+  level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco eco-decode-check
 
 signoff-eco:
 	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(SIGNOFF_ECO_STEPS)" SIGNOFF_STEPS_DIR=build/signoff_eco_steps
@@ -341,7 +341,7 @@ $(ECO_VIEW_FILES) &: $(ECO_DIR)/views.stamp
 	MODE=func MODE_SDC=$(TOP_FUNC_SDC) $(call eco_openroad,$(SCRIPTS_DIR)/top_views_sdc.tcl,10_views_func)
 	MODE=shift MODE_SDC=$(TOP_SHIFT_SDC) $(call eco_openroad,$(SCRIPTS_DIR)/top_views_sdc.tcl,10_views_shift)
 
-.PHONY: eco-views handoff-eco
+.PHONY: eco-views handoff-eco integration-figures-eco
 eco-views: $(ECO_VIEW_FILES)
 
 # Collect the lane's views and release 1.1's top, e.g. make handoff-eco RELEASE_RUN=release_1_1
@@ -350,3 +350,10 @@ handoff-eco: $(LANE_VIEW_FILES) $(LANE_DIR)/final.gds $(ECO_VIEW_FILES) $(ECO_DI
 	$(PIN_ORDER) $(LANE_DIR)/final.odb --out $(HANDOFF_DIR)/txeq_lane/txeq_lane_pins.txt
 	$(PIN_ORDER) $(ECO_DIR)/final.odb --out $(HANDOFF_DIR)/txeq/txeq_pins.txt
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --run '$(RELEASE_RUN)' txeq_lane=$(LANE_DIR) txeq=$(ECO_DIR)
+
+# Figures of doc/integration.rst from release 1.1's runs, e.g. make integration-figures-eco FIGURES_RUN=release_1_1
+integration-figures-eco:
+	$(PIN_ORDER) $(LANE_DIR)/final.odb --doc doc/integration.rst
+	$(PIN_ORDER) $(ECO_DIR)/final.odb --doc doc/integration.rst
+	$(PYTHON) scripts/integration_figures.py --flat $(ECO_FLAT_DIR) --idle $(ECO_IDLE_DIR) --top-workload $(ECO_SIGNOFF_DIR) \
+	  --top-idle $(ECO_IDLE_DIR)/txeq_eco --run '$(FIGURES_RUN)' --lane-run '$(FIGURES_LANE_RUN)' --doc doc/integration.rst
