@@ -24,6 +24,9 @@ module txeq_lane_tb;
   localparam int CASE_WINDOWS = 16;
   localparam int IDLE_EDGES = 2400;
 
+  // Windows of the measured full load, as many as the top's workload measures
+  localparam int MEASURED_WINDOWS = 2400;
+
   // A squelched top passes 24 more edges to the lane before its lane gate closes
   localparam int DRAIN_EDGES = 24;
 
@@ -228,6 +231,22 @@ module txeq_lane_tb;
       end
       if (wide) value = below(4) == 0 ? (below(2) == 1 ? 2047 : -2048) : range(-2048, 2047);
       else value = range(-160, 160);
+      taps[OFFSET_FIELD +: OFFSET_BITS] = value[OFFSET_BITS-1:0];
+      return taps;
+    endfunction
+
+    // Draw a set as the top's bench writes one for traffic, which keeps the taps after the first and the
+    // offset within -64 to 63
+    function logic [TAP_SET_BITS-1:0] block_set();
+      logic [TAP_SET_BITS-1:0] taps;
+      int value;
+      taps = {bits(), bits()};
+      for (int index = 0; index < 2 * TAPS_PER_PATH; index++) begin
+        value = index == 0 ? range(128, 320) : range(-64, 63);
+        if (value == 0) value = 17;
+        taps[TAP_BITS * index +: TAP_BITS] = value[TAP_BITS-1:0];
+      end
+      value = range(-64, 63);
       taps[OFFSET_FIELD +: OFFSET_BITS] = value[OFFSET_BITS-1:0];
       return taps;
     endfunction
@@ -502,7 +521,7 @@ module txeq_lane_tb;
 
     // Load each next set in mid-block and switch it with the last window of the block, so that the next
     // block's first window is the first one filtered with it. tap_i holds between loads, as the top's tap
-    // read register holds its word, to keep the power figure free of toggles that the top never makes.
+    // read register holds its word.
     $display("phase: all eight lanes' vector sets at full rate, %0d windows each", VECTOR_WINDOWS);
     tap_i = vector_set(0);
     first_due = cycle + 1 + LATENCY;
@@ -516,7 +535,6 @@ module txeq_lane_tb;
         if (tap_load_i) tap_i = vector_set(lane + 1);
         tap_switch_i = lane < LANES - 1 && index == VECTOR_WINDOWS - 1;
         next_edge();
-        if (cycle == first_due) start_ns = $realtime;
         if (cycle >= first_due) begin
           measured_cycles++;
           valid_cycles += dac_valid_o;
@@ -532,10 +550,32 @@ module txeq_lane_tb;
       measured_cycles++;
       valid_cycles += dac_valid_o;
     end
-    end_ns = $realtime;
     $display("  %0d valid output cycles in %0d cycles, %0d vector outputs compared", valid_cycles, measured_cycles, file_checks);
     check(valid_cycles == measured_cycles && measured_cycles == LANES * VECTOR_WINDOWS,
           "the lane did not give one output per cycle at full rate");
+
+    // Measure full load on random windows, not on the vectors. The vectors hold every sample at a constant
+    // for 60 of their 320 words, which leaves win_i still for nearly a fifth of the run, while the top's workload
+    // draws each window afresh and never loads or switches a set.
+    $display("phase: full load as the block gives it, %0d random windows with a traffic set and tap_i held",
+             MEASURED_WINDOWS);
+    load_and_switch(draw.block_set());
+    first_due = cycle + 1 + LATENCY;
+    valid_cycles = 0;
+    measured_cycles = 0;
+    while (measured_cycles < MEASURED_WINDOWS) begin
+      win_i = draw.window(1'b0);
+      win_valid_i = 1'b1;
+      next_edge();
+      if (cycle == first_due) start_ns = $realtime;
+      if (cycle >= first_due) begin
+        measured_cycles++;
+        valid_cycles += dac_valid_o;
+      end
+    end
+    end_ns = $realtime;
+    $display("  %0d valid output cycles in %0d measured cycles", valid_cycles, measured_cycles);
+    check(valid_cycles == measured_cycles, "the lane did not give one output per cycle on random windows");
 
     stream = STREAM_RANDOM;
     valid_percent = 100;
