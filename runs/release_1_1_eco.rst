@@ -63,6 +63,49 @@ The ECO's route therefore held the trunk as special wires for the route: each of
 
 Both runs show that the trunk can be held through the route, but the router does not survive special nets that carry a wire of their own. A third form, which holds the trunk in a scratch session read from the DEF and splices the routed nets back, was not tried for lack of time. The ECO therefore routes the trunk again with the touched nets, as release 1.0's ECO does (``ECO_HOLD_TRUNK := 0``), and every clock figure is measured again on its layout below.
 
+Decode from the specification
+-----------------------------
+
+The copied cone is the usual way to build a functional ECO, and this ECO is built that way: the decode of each count register is the reference netlist's own fan-in cone, with gate and net names of the ECO's own. To find out whether the failed hand decode pointed at a disagreement between the specification and the RTL patch, the condition "a packet is found malformed on this word" was written again from the Findlay-TXEQ interface, section "Malformed packets" (opcode unknown, ``pkt_in_last_i`` high before the last word, or low on it, counted once on that word, and never on the words dropped after a quarter-rate reset), over the packet port's named registers and ports (``eco/malformed_decode.sv``)::
+
+    pkt_in_valid_i && ready_q
+    && (state_q == STATE_HEADER
+        && (pkt_in_data_i[31:28] > OP_STATUS || (pkt_in_data_i[31:28] == OP_TAP_WRITE) == pkt_in_last_i)
+        || state_q == STATE_COLLECT && (word_index_q == 3'd7) != pkt_in_last_i)
+
+``make eco-decode-check`` binds it into the patched packet port and proves with SymbiYosys (Yices, k-induction, depth 16) that it equals the port's ``framing_error`` pulse in every reachable state, that a count built from it with saturation and the ``STATUS`` clear equals ``malformed_count_q``, and that no packet is found malformed on the edge that takes a ``STATUS``. It passed (``successful proof by k-induction``), and its cover task reached a tap write found malformed on its ninth word and a ``STATUS`` that reads two. ``make eco-decode-check-bad`` runs the same proof on a decode that also counts the words dropped after a reset (``tests/cases/malformed_decode_bad.sv``), which fails on the decode assertion at step 2, as it should.
+
+The specification and the RTL patch therefore agree on when a packet counts, and the patch stands. The hand decode was not kept, so why it failed equivalence can't be shown. A scratch decode that took ready from the pin ``pkt_in_ready_o`` instead of ``ready_q`` differed from ``framing_error`` while the fast form of the quarter-rate reset was high and ``qtr_reset`` not yet, on a word that the port takes while its pin shows ready low. The following ``qtr_reset`` clears the count, so no ``STATUS`` can show it, but a register-by-register equivalence flags all six count registers, as the first decode's did. That fits the failure, but it is not shown to be its cause. The proof covers the packet port alone, with its other inputs free, and no bench run was made for it.
+
+The lane's full load
+--------------------
+
+With the lane's power taken from its own bench, the lane's full load read 5.3308 mW against 6.5269 mW for ``u_lane_xi0`` in the top's workload (run release_1_0), and the block's idle ratio rose from 5.06% to 6.01%. The cause is the stimulus. The lane bench's workload measured its power over the reference model's vectors, which hold every sample at a constant for 60 of their 320 words, so 18.0% of its windows repeat the one before. A toggle counter bound into each lane in scratch builds of both benches (Verilator, not committed) counted, over each run's measured window, in toggles per bit per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Lane bench, vectors
+     - Top workload, ``u_lane_xi0``
+     - Lane bench, random windows
+   * - ``win_i``
+     - 0.409
+     - 0.500
+     - 0.501
+   * - ``dac_q``
+     - 0.368
+     - 0.503
+     - 0.499
+   * - ``tap_i``
+     - 0.0007
+     - 0
+     - 0
+
+The ratio of the input densities, 0.82, is that of the two power figures (0.817). Loads, switches and valid gaps were 14 strobes in 5,120 cycles and add little. The tap set explains the rest: with the set that the top's workload gives ``u_lane_xi0``, the lane bench's new phase read 6.527 mW on the routed lane, and with the other seven lanes' sets 6.00 to 6.46 mW, a mean of 6.27 mW, so release 1.0 counted the highest of the eight for every copy. These were power-only runs on scratch copies of the bench.
+
+The lane bench's workload now keeps its latency, vector and throughput phases unmeasured and ends with the measured phase: a set drawn as the top's bench draws one for traffic, loaded and switched once, then 2,400 random windows at full rate with ``tap_i`` held, each output checked against the bench's model. On the lane's layout, power-only runs read 6.3819 mW at full load and 0.0044 mW idle. The lane's sign-off figures were recorded again with that bench (``runs/signoff.csv``).
+
 Run eco_1_1
 -----------
 

@@ -20,14 +20,14 @@ txeq,setup_slack_ns,0.147917
 txeq,synth_cells,12265
 txeq,timed_endpoints,20158
 txeq,wire_length_um,490554
-txeq_lane,bench_cycles,5248
+txeq_lane,bench_cycles,7659
 txeq_lane,bench_idle_end_ns,2601
 txeq_lane,bench_idle_start_ns,201
 txeq_lane,bench_latency_cycles,3
 txeq_lane,bench_latency_spread_cycles,0
 txeq_lane,bench_samples_per_cycle,4
-txeq_lane,bench_workload_end_ns,5241
-txeq_lane,bench_workload_start_ns,122
+txeq_lane,bench_workload_end_ns,7652
+txeq_lane,bench_workload_start_ns,5253
 txeq_lane,cell_area_um2,1705.41
 txeq_lane,core_area_um2,2799.36
 txeq_lane,die_area_um2,2799.36
@@ -35,7 +35,7 @@ txeq_lane,excepted_endpoints,0
 txeq_lane,exceptions,2
 txeq_lane,hold_slack_ns,0.009886
 txeq_lane,period_ns,1
-txeq_lane,power_mw,5.3308
+txeq_lane,power_mw,6.38192
 txeq_lane,setup_slack_ns,0.018834
 txeq_lane,synth_cells,10058
 txeq_lane,timed_endpoints,4598
