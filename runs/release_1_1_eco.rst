@@ -106,6 +106,32 @@ The ratio of the input densities, 0.82, is that of the two power figures (0.817)
 
 The lane bench's workload now keeps its latency, vector and throughput phases unmeasured and ends with the measured phase: a set drawn as the top's bench draws one for traffic, loaded and switched once, then 2,400 random windows at full rate with ``tap_i`` held, each output checked against the bench's model. On the lane's layout, power-only runs read 6.3819 mW at full load and 0.0044 mW idle. The lane's sign-off figures were recorded again with that bench (``runs/signoff.csv``).
 
+Net counts
+----------
+
+Run eco_1_1's ECO list counted 367 nets with changed wires and sign-off's ``[frozen]`` figure was 361. Run eco_1_1_record, which made the ECO again to the same lists, gave the same two counts, and the DEFs that the ``frozen`` check wrote of both layouts (``build/signoff/txeq_eco/frozen/start.def`` and ``final.def``) tell them apart. Compared as a set of route segments, vias and patches, 361 nets differ, 85 of them new, which is sign-off's figure. Against that set the list differed in eleven nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Change in the DEF
+     - Counted by
+   * - ``_00137_``, ``_00164_``, ``_01622_``, ``_04884_``, ``tap_ram_write_data[45]``, ``[78]``, ``[142]`` and ``[233]``
+     - none; the router wrote the same wire back with its paths in another order
+     - the ECO's list only
+   * - ``_00181_``
+     - an M3 patch (``RECT ( -9 -17 9 -14 )`` at ``( 52677 260973 )``) taken off
+     - sign-off only
+   * - ``_04891_``
+     - an M2 patch at ``( 52641 262323 )`` moved to the other side of its point
+     - sign-off only
+   * - ``_04829_``
+     - a doubled M4 patch at ``( 53073 266892 )`` taken off, and its paths reordered
+     - both
+
+367 less the 8 reordered nets plus the 2 patch-only nets gives 361. The list hashed each wire's shapes in the router's order and walked the wire's paths, which carry no patch rectangles. It now sorts each wire's shapes before comparing, so a reordered wire is no longer listed, and gives 358 on the same databases: sign-off's 361 less the three nets changed only in a patch, which the path walk still can't see. The goal on ``nets_rerouted`` is now sign-off's own figure, 361, since that is the figure the goal is judged on.
+
 Run eco_1_1
 -----------
 

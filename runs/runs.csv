@@ -27,3 +27,4 @@ release_1_0,87e901e,both,make signoff from a clean clone on 10 threads (one go; 
 release_1_0,87e901e,txeq_lane,sign-off (whole run and --release) in the clean clone of make signoff,0.0188,0.000,0.0099,0,0,2799.4,11241,release_1_0.rst
 release_1_0,87e901e,txeq,sign-off (whole run and --release) in the clean clone of make signoff,0.1479,0.000,0.0020,0,0,78337,21093,release_1_0.rst
 eco_1_1,b7cadb0,txeq_eco,make signoff-eco from a clean clone on 10 threads (7383 s; ECO 2461 s; sign-off 30 passed with record failed; idle ratio and level figures and top scan steps failed on their scripts),,,,0,0,78337,,release_1_1_eco.rst
+eco_1_1_record,5da0b49,txeq_eco,make signoff-eco steps to the ECO from a clean clone of 19bf8af on 10 threads (ECO 2884 s; same lists as eco_1_1) and sign-off --record (SIGNOFF PASS; 30 passed),0.1479,0.000,0.0094,0,0,78337,,release_1_1_eco.rst

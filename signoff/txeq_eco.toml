@@ -38,10 +38,11 @@ defines = ["TXEQ_GATE_PROBES"]
 plusargs = ["+test=idle", "+test=squelch", "+test=reset_fast", "+test=reset_half", "+test=reset_qtr", "+test=taps",
             "+test=capture", "+test=packets"]
 
-# The ECO's own targets on the frozen figures, from its own lists (build/txeq_eco/reports/eco_changes.txt,
-# written by flow/scripts/eco_lists.py against release 1.0's routed top) in run eco_1_1: 81 cells of the
-# count and the status merge and 4 hold buffers of the repair before the route, no start cell moved, and
-# 367 nets whose wires changed, the clock trunk's among them (runs/release_1_1_eco.rst)
+# The ECO's own targets on the frozen figures, from the ECO's own lists (build/txeq_eco/reports/eco_changes.txt,
+# written by flow/scripts/eco_lists.py against release 1.0's routed top): 81 cells of the count and the status
+# merge and 4 hold buffers of the repair before the route, no start cell moved, and the 361 nets whose wires
+# sign-off finds changed, the clock trunk's among them. The ECO's list gives 358 nets, since it sees no patch
+# rectangle, and three nets changed only in a patch (runs/release_1_1_eco.rst).
 [[goal]]
 figure = "cells_added"
 max = 85
@@ -52,4 +53,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 367
+max = 361

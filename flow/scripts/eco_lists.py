@@ -17,12 +17,16 @@ def load(path):
     return db.getChip().getBlock()
 
 
+# Take each net's shapes in order of layer and place
+# The router writes an unchanged wire back with its paths in another order at times, which is no reroute.
+# Patch rectangles are not among the shapes, so a net whose only change is a patch is not listed.
 def wires(block):
     found = {}
     for net in block.getNets():
         if net.isSpecial() or net.getWire() is None:
             continue
-        found[net.getName()] = digest(wire_shapes(net))
+        shapes = sorted(wire_shapes(net), key=lambda shape: (shape[0], shape[1].getName(), shape[2] or (), shape[3]))
+        found[net.getName()] = digest(shapes)
     return found
 
 
