@@ -166,7 +166,7 @@ $(ECO_DIR)/prerepaired.odb: $(ECO_DIR)/prerepair.stamp
 
 $(ECO_DIR)/route.stamp: $(ECO_DIR)/prerepaired.odb FORCE
 	@$(STAMP) $@ $< $(SCRIPTS_DIR)/eco_route.py $(SCRIPTS_DIR)/eco_release.py $(SCRIPTS_DIR)/eco_route_shapes.py \
-	  $(ECO_SETTINGS)
+	  $(ECO_SETTINGS) -- ECO_HOLD_TRUNK=$(ECO_HOLD_TRUNK)
 
 # Route in rounds: input, output, log name
 # A round that leaves violations writes a retry database without the wires of the nets that the router
@@ -217,9 +217,10 @@ $(ECO_DIR)/repaired.odb: $(ECO_DIR)/repair.stamp
 
 $(ECO_DIR)/eco.stamp: $(ECO_DIR)/repaired.odb FORCE
 	@$(STAMP) $@ $< $(SCRIPTS_DIR)/eco_route.py $(SCRIPTS_DIR)/eco_release.py $(SCRIPTS_DIR)/eco_route_shapes.py \
-	  $(SCRIPTS_DIR)/eco_open_nets.py $(ECO_SETTINGS)
+	  $(SCRIPTS_DIR)/eco_open_nets.py $(ECO_SETTINGS) -- ECO_HOLD_TRUNK=$(ECO_HOLD_TRUNK)
 
-# The route runs only when the repair left nets without wires, since each route also routes the trunk again.
+# The route runs only when the repair left nets without wires, since a route with ECO_HOLD_TRUNK 0 also routes
+# the trunk again.
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	@echo "== txeq_eco: route after repair"
 	rm -f $(ECO_REPORTS)/repaired_open_nets.txt

@@ -24,7 +24,7 @@ def fail(message):
     sys.exit(f"eco_release: {message}")
 
 
-# Give each held net its guides back, take its special wires off and check its own wire
+# Give each held net its guides back, take its special wires off, attach a detached wire and check it
 for entry in record["held"]:
     net = block.findNet(entry["net"])
     if net is None or not net.isSpecial():
@@ -32,6 +32,10 @@ for entry in record["held"]:
     for special in list(net.getSWires()):
         odb.dbSWire.destroy(special)
     net.clearSpecial()
+    if "wire" in entry:
+        if net.getWire() is not None:
+            fail(f"trunk net {entry['net']} was given a wire during the route")
+        odb.dbWire.getWire(block, entry["wire"]).attach(net)
     for layer, via_layer, box, congested, jumper, connected in entry["guides"]:
         via = tech_db.findLayer(via_layer) if via_layer else None
         guide = odb.dbGuide.create(net, tech_db.findLayer(layer), via, odb.Rect(*box), congested)

@@ -36,19 +36,37 @@ def fail(message):
 # obstacles that the router neither checks against each other nor routes again. Their guides are set
 # aside meanwhile, since the router would otherwise look for the pins of a special net in them.
 held = []
-hold_trunk = env.get("ECO_HOLD_TRUNK", "1") == "1"
+hold = env.get("ECO_HOLD_TRUNK", "1")
+previous = {}
+if hold == "2" and os.path.exists(held_file):
+    with open(held_file) as handle:
+        previous = {entry["net"]: entry for entry in json.load(handle)["held"]}
 for net in block.getNets():
-    if net.getNonDefaultRule() is None or not hold_trunk:
+    if net.getNonDefaultRule() is None or hold == "0":
         continue
+
+    # Keep the nets that the round before held
+    if hold == "2" and net.isSpecial() and net.getWire() is None and net.getName() in previous:
+        held.append(previous[net.getName()])
+        continue
+
     if net.isSpecial() or net.getWire() is None:
         fail(f"trunk net {net.getName()} is special or has no wire")
     shapes = wire_shapes(net)
+    entry = {"net": net.getName(), "digest": digest(shapes), "shapes": len(shapes)}
+
+    # Copy the shapes as special wires
+    # The router extends a special wire of shape NONE by half its width at both ends, and takes one of
+    # any other shape as it is: held so (2), the trunk keeps its true outline.
+    shape_type = "COREWIRE" if hold == "2" else "NONE"
     special = odb.dbSWire.create(net, "ROUTED")
     for kind, item, point, box in shapes:
         if kind == "via":
-            odb.dbSBox.create(special, item, point[0], point[1], "NONE")
+            odb.dbSBox.create(special, item, point[0], point[1], shape_type)
         else:
-            odb.dbSBox.create(special, item, *box, "NONE")
+            odb.dbSBox.create(special, item, *box, shape_type)
+
+    # Set the guides aside
     guides = []
     for guide in net.getGuides():
         box = guide.getBox()
@@ -57,13 +75,26 @@ for net in block.getNets():
                        [box.xMin(), box.yMin(), box.xMax(), box.yMax()], guide.isCongested(), guide.isJumper(),
                        guide.isConnectedToTerm()])
     net.clearGuides()
+    entry["guides"] = guides
+
+    # Take the net's own wire and its pins' access points off, when held so (2)
+    # The router's writer destroys the wire of every net that is not FIXED, special or not, so the wire is
+    # detached for the route, kept in the database by its id, and attached again by the release. Pin access
+    # skips the pins of a special net, which then keep the access points that the router read from the
+    # database and freed; the router writes through them as it leaves, and the process aborts.
+    if hold == "2":
+        wire = net.getWire()
+        wire.detach()
+        entry["wire"] = wire.getId()
+        for iterm in net.getITerms():
+            iterm.clearPrefAccessPoints()
     net.setSpecial()
-    held.append({"net": net.getName(), "digest": digest(shapes), "shapes": len(shapes), "guides": guides})
+    held.append(entry)
 print(f"eco_route: {len(held)} trunk nets held, {sum(entry['shapes'] for entry in held)} shapes")
 
 # Route the trunk again instead, as release 1.0's ECO does: every net with a non-default rule and the nets
 # into the cells that drive one (the root mux)
-if not hold_trunk:
+if hold == "0":
     rerouted = set()
     for net in block.getNets():
         if net.getNonDefaultRule() is None:
