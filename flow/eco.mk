@@ -230,6 +230,29 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	if [[ $$open_nets == 0 ]]; then echo "eco: the repair changed no net, the repaired database is the ECO's"; \
 	  cp $(ECO_DIR)/repaired.odb $@; else $(call eco_route_rounds,$(ECO_DIR)/repaired.odb,$@,6_route); fi
 
+## Held trunk trial on the lane's route, whose clock root carries a non-default rule as the top's trunk does
+# Some signal nets lose their wires and are routed with the root held as ECO_HOLD_TRUNK says: with 1 the
+# router aborts as it leaves, as in the top's held runs, in about four minutes.
+
+ECO_TRIAL_DIR := build/eco_hold_trial
+ECO_TRIAL_NETS := 60
+
+.PHONY: eco-hold-trial
+eco-hold-trial: $(LANE_DIR)/route.odb
+	@mkdir -p $(ECO_TRIAL_DIR)
+	rm -f $(ECO_TRIAL_DIR)/*.odb $(ECO_TRIAL_DIR)/held.json
+	ECO_TRIAL_INPUT=$< ECO_TRIAL_OUTPUT=$(ECO_TRIAL_DIR)/open.odb ECO_TRIAL_NETS=$(ECO_TRIAL_NETS) \
+	  $(OPENROAD) -python -exit -threads $(THREADS) $(SCRIPTS_DIR)/eco_hold_trial.py 2>&1 | tee $(ECO_TRIAL_DIR)/open.log
+	ECO_ROUTE_INPUT=$(ECO_TRIAL_DIR)/open.odb ECO_ROUTE_OUTPUT=$(ECO_TRIAL_DIR)/held.odb \
+	  ECO_ROUTE_HELD=$(ECO_TRIAL_DIR)/held.json ECO_ROUTE_RETRY=$(ECO_TRIAL_DIR)/retry.odb \
+	  ECO_ROUTE_REPORT=$(ECO_TRIAL_DIR)/drc.rpt ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_HOLD_TRUNK=$(ECO_HOLD_TRUNK) \
+	  MIN_ROUTING_LAYER=$(LANE_MIN_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(LANE_MIN_CLK_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(LANE_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -python -exit -threads $(THREADS) $(SCRIPTS_DIR)/eco_route.py 2>&1 | tee $(ECO_TRIAL_DIR)/route.log
+	ECO_RELEASE_INPUT=$(ECO_TRIAL_DIR)/held.odb ECO_RELEASE_OUTPUT=$(ECO_TRIAL_DIR)/route.odb \
+	  ECO_ROUTE_HELD=$(ECO_TRIAL_DIR)/held.json \
+	  $(OPENROAD) -python -exit -threads $(THREADS) $(SCRIPTS_DIR)/eco_release.py 2>&1 | tee $(ECO_TRIAL_DIR)/release.log
+
 ## The ECO's own lists of changed cells and nets, against release 1.0's routed top
 
 $(ECO_REPORTS)/eco_changes.txt: $(ECO_DIR)/eco.odb $(SCRIPTS_DIR)/eco_lists.py
