@@ -46,7 +46,7 @@ Clock trunk
 
 Release 1.0's ECO routed the clock trunk again because the router flagged the trunk's kept wires in a new session. The cause is in how the router reads a kept wire back: it skips the wire's per-path rule entries, which carry the trunk's non-default rule of three widths on M6 and M7, and gives every segment its layer's default width. The trunk's wide segments then come back at a third of their width, with their vias sticking out of them, and the router reports spacing and rectangle faults on them and routes them again.
 
-The ECO's route therefore held the trunk as special wires for the route: each of the nine trunk nets was made special, with every shape of its wire copied as a special wire at its true width, and its guides set aside. Two runs were made:
+The ECO's route therefore held the trunk as special wires for the route: each of the nine trunk nets was made special, with every shape of its wire copied as a special wire at its true width, and its guides set aside. Three runs were made:
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +60,29 @@ The ECO's route therefore held the trunk as special wires for the route: each of
    * - 2, 10 threads, the trunk released in a session of its own
      - 1,573 violations after the first iteration, 0 after the 15th, 50 minutes
      - the same abort right after the router's last line, before any statement of the script; no database was written
+   * - 3, 4 threads, ``ECO_HOLD_TRUNK=2`` (below)
+     - 1,561 violations after the first iteration, 0 after the 12th, 43 minutes
+     - the database was written, and the release found the nine trunk wires unchanged
 
-Both runs show that the trunk can be held through the route, but the router does not survive special nets that carry a wire of their own. A third form, which holds the trunk in a scratch session read from the DEF and splices the routed nets back, was not tried for lack of time. The ECO therefore routes the trunk again with the touched nets, as release 1.0's ECO does (``ECO_HOLD_TRUNK := 0``), and every clock figure is measured again on its layout below.
+The abort comes from the trunk pins' stored access points, not from the trunk's wire. ``make eco-hold-trial`` shows it in four minutes on the lane's route: it takes the wires off 60 signal nets and routes them with the lane's clock root held, the two nets that carry the lane tree's non-default rule, as ``ECO_HOLD_TRUNK`` says. With ``ECO_HOLD_TRUNK=1``, the form of runs 1 and 2, the router routes them clean in two iterations (30 violations, then 0) and ends::
+
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 00:10:14, elapsed time = 00:02:42, memory = 3144.14 (MB), peak = 4048.48 (MB)
+
+    Signal 11 received
+    Stack trace:
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+     4# drt::io::Writer::updateDb(odb::dbDatabase*, drt::RouterConfiguration*, bool, bool) in /usr/local/bin/openroad.bin
+     5# drt::TritonRoute::endFR() in /usr/local/bin/openroad.bin
+
+The router reads each pin's preferred access points from the database, and pin access then drops the access data and builds it again. It skips the pins of a special net, which keep pointing at the dropped access points, and the router's writer writes those back to the pins as it leaves, through freed memory: a segmentation fault on the lane, a corrupted heap on the top. A DEF carries no access points, which is why the closing notes' scratch session from the DEF works where one from the database does not. On the lane, the root held with its own wire taken off but its pins' access points kept aborted the same way; with the access points cleared as well, the route wrote its database.
+
+The router's source shows two more faults of the first form. Its writer destroys the wire of every net that is not ``FIXED``, special nets among them, so the trunk's own wire, kept beside its special wires, would have been lost even without the abort. And it reads a special wire of shape ``NONE`` as extended by half its width at both ends, so the held trunk stood out past its true ends.
+
+``ECO_HOLD_TRUNK=2`` holds the trunk in the route's own session, from the database: each trunk net gets its shapes as special wires of shape ``COREWIRE``, which the router reads as they are, its own wire is detached from the net and stays in the database for the route, and its pins' stored access points are cleared. The release session attaches the same wire again by its id and checks it shape by shape against the wire before the route. Nothing is spliced: the routed database is the ECO's, so every net that the router moved keeps its new wire. On the lane trial it routed the 60 nets clean, and the release found the root's wires unchanged. The trunk's pins come out of the route with no stored access points; a later route computes them again, as it does for every pin.
+
+The committed default stays ``ECO_HOLD_TRUNK := 0``, with which run eco_1_1 below was made.
 
 Decode from the specification
 -----------------------------
@@ -164,3 +185,62 @@ In the same clone, at commit 19f41c0 with the idle ratio's database comparison s
 - ``make idle-ratio-eco`` (the power runs) and ``scripts/idle_ratio.py`` by hand on them: ``PASS idle ratio: 6.01 %`` of the workload's standard-cell power (lanes 0.0044 of 5.3308 mW each, the top's own cells 3.0681 of 9.0178 mW), against 5.06% in run release_1_0. The lane's figures now come from the lane's own bench. How much of the change comes from that bench and how much from the count's logic on the packet branch was not separated. Run with the lane's report given as the top's, the script fails as it should (``is the run of 'txeq_lane', not txeq_eco``).
 
 The flat timing step of eco_1_1 passed with SS skews of 77.0 ps (``clk_fast``), 54.3 ps (``clk_half``), 77.6 ps (``clk_qtr``) and 96.7 ps (``scan_clk`` in shift), the same to 0.1 ps as release_1_0's, although the trunk was routed again. The other clock and hold figures of the flat run are in ``build/flat_eco/txeq/flat_timing.json``. They have not yet been copied here.
+
+Run eco_1_1_held
+----------------
+
+Run eco_1_1_held made the ECO with the trunk held (``ECO_HOLD_TRUNK=2``), on 4 threads, at commit 090b414, which the flat timing figures name; rebased onto run eco_1_1_record's commits it is 9e83aa1, the rebase bringing only that run's record, the sorted net list and the sign-off goals. Its clone's ``build`` was a copy of run eco_1_1_record's build, taken once that build's ECO had written ``build/txeq_eco/prerepaired.odb``; the copy is identical to that build's file. The command was::
+
+    make eco THREADS=4 ECO_HOLD_TRUNK=2 -o build/txeq_eco/prerepaired.odb
+
+The ``-o`` keeps make from making the ECO again from the insertion on: every ECO stage stamps ``flow/txeq_eco/config.mk``, in which only the comment on ``ECO_HOLD_TRUNK`` had changed. The run took 81 minutes, from 15:58 to 17:19 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Outcome
+   * - route
+     - 43 min
+     - 127 nets; violations per iteration 1,561, 546, 419, 249, 172, 129, 101, 99, 99, 17, 6, 0; ``eco_release: 9 trunk nets released with their wires unchanged``
+   * - extraction and repair
+     - 2 min
+     - at SS one cell new or resized and 5 nets touched, at FF and in shift nothing; worst hold before the repair +44.1 ps at SS, +9.4 ps at FF, +9.3 ps in shift
+   * - route after repair
+     - 35 min
+     - 5 nets; violations 70, 3, 1, 0; the trunk released unchanged again
+   * - fill, GDS, picture and lists
+     - 1 min
+     - ``eco_lists: 85 cell added, 1 cell resized, 0 cell moved, 0 cell removed, 372 net rerouted``; 359 with the sorted net list, made again after the rebase
+
+All nine trunk nets of ``build/txeq_eco/final.odb`` have release 1.0's wires, shape for shape (``build/txeq/eco.odb``). Run eco_1_1_record's ECO routed the trunk again (``ECO_HOLD_TRUNK=0``, 140 nets, 26 minutes on 10 threads, 358 nets rerouted by the sorted list). There, eight of the nine trunk nets came back from the router with the same shapes and only ``u_clock_gen.clk_root`` changed, which would explain why eco_1_1's skews equal release_1_0's; eco_1_1's own database was not compared. Holding the trunk spares that one net. The other nets that the router moves differ from run to run: by the sorted lists, 308 nets are in both, 51 only in this run's and 50 only in eco_1_1_record's.
+
+The clock figures were measured on this layout, with the lane's sign-off output of eco_1_1_record's build:
+
+- ``signoff run signoff/txeq_eco.toml --only clocks,slack -j 4 --out build/trunk_signoff``: ``PASS slack 42 of 42``, ``PASS clocks 16 of 16`` (``SIGNOFF PARTIAL``, the other checks not run); setup +147.9 ps (function, SS), hold +8.4 ps (shift, FF, ``smp_yq_i[94]`` into ``capture_ram_write_data[430]``) against eco_1_1_record's +9.4 ps, clock skew 78.8 ps, port skew 29.4 ps at most (``scan_clk``, SS), clock slew 42.5 ps at TT.
+- ``make flat-timing FLAT_TOP=build/trunk_signoff FLAT_DIR=build/flat_trunk THREADS=4``, the recipe of ``make flat-timing-eco`` on that sign-off output: ``flat_timing: PASS (0 misses, 0 errors)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat figure
+     - eco_1_1_held
+     - eco_1_1 (trunk routed again)
+   * - skew at SS, ``clk_fast`` / ``clk_half`` / ``clk_qtr`` / ``scan_clk``
+     - 77.0 / 54.3 / 77.6 / 96.7 ps
+     - 77.0 / 54.3 / 77.6 / 96.7 ps
+   * - worst hold, SS (function and shift, lane endpoints)
+     - +30.4 ps
+     - not copied here
+   * - worst hold, FF (function and shift, at an SRAM)
+     - +9.4 ps
+     - not copied here
+   * - setup at SS (lane endpoints)
+     - +39.4 ps
+     - not copied here
+   * - worst crossing skew (``clk_half`` to ``clk_qtr``)
+     - 51.1 ps against 80 ps
+     - not copied here
+
+Release_1_0 had the same skews, hold +30.4 ps at SS, +9.4 ps (function) and +6.0 ps (shift) at FF, setup +39.4 ps and a worst crossing skew of 48.1 ps. The crossing skew from ``clk_half`` to ``clk_qtr`` is thus 3 ps above release 1.0's worst; with the trunk's wires unchanged, it comes from the ECO's other changes, and it was not run down. These include the tree below the trunk: among the 359 nets are ``clock_branch_packet`` and nine ``clock_leaf`` nets, and eco_1_1_record's ECO moved six ``clock_leaf`` nets besides ``u_clock_gen.clk_root``. The trunk routed again gave the same skews only because the router laid eight of its nine nets where they were; the held trunk keeps all nine by construction, and the release checks it. Neither the clock leaf nor the data nets of ``capture_ram_write_data[430]`` are among either run's rerouted nets; the 1 ps of hold between the two runs was not run down. The rest of sign-off (DRC, LVS, frozen, the benches), the idle ratio, the level figures and the simulations were not run on this layout, and ``ECO_HOLD_TRUNK`` stays 0 for the release run.

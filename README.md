@@ -48,7 +48,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 ## Open items
 
-Release 1.1 (the malformed packet count, as an ECO) is open: its sign-off configuration `signoff/txeq_eco.toml` has not yet had a `--record` run, so no run has given it SIGNOFF PASS, and no `--release` run was made for it or for the lane with its new bench. The ECO routes the clock trunk again with the touched nets, after two runs that held the trunk as special wires routed clean but ended with the router aborting and no database (`runs/release_1_1_eco.rst`); the third try was not made. A first hand-written count decode failed equivalence on the six count registers and was replaced by the reference netlist's cone. That decode was not kept, so its difference was not run down. The decode written from the interface document is proven equal to the patched port's `framing_error` (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts. A decode that takes ready from `pkt_in_ready_o` instead of `ready_q` differs from it while `qtr_reset_fast` or `qtr_reset_async` is high and `qtr_reset` is not yet, a window that the following `qtr_reset` clears. The ECO's own net list counts 367 nets with changed wires and sign-off's `[frozen]` figure 361; the difference was not run down.
+Release 1.1 (the malformed packet count, as an ECO) is open: its sign-off configuration `signoff/txeq_eco.toml` has not yet had a `--record` run, so no run has given it SIGNOFF PASS, and no `--release` run was made for it or for the lane with its new bench. The ECO routes the clock trunk again with the touched nets (`ECO_HOLD_TRUNK := 0`), after two runs that held the trunk as special wires routed clean but ended with the router aborting and no database. The abort came from the trunk pins' stored access points; `ECO_HOLD_TRUNK=2` clears them and detaches the trunk's own wire for the route, and made the ECO with all nine trunk wires unchanged and the same flat skews (run eco_1_1_held, `runs/release_1_1_eco.rst`), with no whole sign-off run on that layout yet. A first hand-written count decode failed equivalence on the six count registers and was replaced by the reference netlist's cone. That decode was not kept, so its difference was not run down. The decode written from the interface document is proven equal to the patched port's `framing_error` (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts. A decode that takes ready from `pkt_in_ready_o` instead of `ready_q` differs from it while `qtr_reset_fast` or `qtr_reset_async` is high and `qtr_reset` is not yet, a window that the following `qtr_reset` clears. The ECO's own net list counts 367 nets with changed wires and sign-off's `[frozen]` figure 361; the difference was not run down.
 
 
 `signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_0. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs of release_1_0.
