@@ -94,8 +94,8 @@ Review of release 1.1
      - Covered by
    * - The routed netlist has no net for a malformed word, only the framing error flag's D and Q. A count on the flag's D reads 1 after two malformed packets back to back, and a count on its Q reads 63 after one malformed packet and a ``STATUS`` 1 us later.
      - serious
-     - The ECO builds its own decode from named registers and input pins: the parser's state, ``ready_q``, the word index, the count and ``qtr_reset`` by their register names, and ``pkt_in_valid_i``, ``pkt_in_last_i`` and the opcode bits from the ports. Its cell target comes from the ECO's own cell list, since the reference netlist shares the decode with the flag.
-     - Bench run ``packets`` on the patched RTL and through gate simulation on the ECO's netlist: two malformed packets back to back then ``STATUS`` (2), one then 300 ns idle then ``STATUS`` (1), 64 then ``STATUS`` (63) and ``STATUS`` again (0), one then ``rst_qtr_n``, ``NOP`` and ``STATUS`` (0), and a long packet whose dropped tail holds a malformed header (1). Sign-off's equivalence of the ECO's netlist with the reference netlist.
+     - The ECO builds its own decode from named registers and input pins: the parser's state, ``ready_q``, the word index, the count and ``qtr_reset`` by their register names, and ``pkt_in_valid_i``, ``pkt_in_last_i`` and the opcode bits from the ports. The decode's gates are the reference netlist's cone of each count register, copied in, and a decode written from the interface alone is proven equal to the patched port's ``framing_error``. Its cell target comes from the ECO's own cell list, since the reference netlist shares the decode with the flag.
+     - Bench run ``packets`` on the patched RTL and through gate simulation on the ECO's netlist: two malformed packets back to back then ``STATUS`` (2), one then 300 ns idle then ``STATUS`` (1), 64 then ``STATUS`` (63) and ``STATUS`` again (0), one then ``rst_qtr_n``, ``NOP`` and ``STATUS`` (0), and a long packet whose dropped tail holds a malformed header (1). Sign-off's equivalence of the ECO's netlist with the reference netlist, and ``make eco-decode-check`` (k-induction on the patched packet port).
    * - The first new cell has no free site, because release 1.0's final database has fill in every gap and the ECO keeps every start cell where it is.
      - serious
      - The ECO starts from release 1.0's routed database before fill, and fill is placed again after it.

@@ -26,7 +26,7 @@ The insertion (``flow/scripts/eco_insert.py``) adds 81 cells:
      - 17
      - ``eco/status_merge.sv``, mapped by ``flow/scripts/eco_map.tcl``
 
-The decode reads only named registers and ports: ``state_q[1]`` and ``state_q[3]``, ``ready_q``, ``word_index_q[2:0]``, ``qtr_reset``, the count itself, ``pkt_in_valid_i``, ``pkt_in_last_i`` and ``pkt_in_data_i[31:28]`` behind their input buffers. A first count decode written by hand from the packet port's terms failed sign-off's equivalence check on all six count registers, while its status merge passed. Its difference from the reference was not run down; the copied cone replaced it, and equivalence then passed (``PASS equiv 6 of 6 items passed``).
+The decode reads only named registers and ports: ``state_q[1]`` and ``state_q[3]``, ``ready_q``, ``word_index_q[2:0]``, ``qtr_reset``, the count itself, ``pkt_in_valid_i``, ``pkt_in_last_i`` and ``pkt_in_data_i[31:28]`` behind their input buffers. A first count decode written by hand from the packet port's terms failed sign-off's equivalence check on all six count registers, while its status merge passed. The copied cone replaced it, and equivalence then passed (``PASS equiv 6 of 6 items passed``). What the specification says about the decode is under Decode from the specification.
 
 The new cells were legalized with every start cell locked, all within 6.8 um of the response register's status bits. The count registers take the clock leaf and scan enable of ``framing_error_q`` and follow it in its chain (chain 33), ahead of ``switch_start``. 103 nets touched the new cells, and the incremental global route released 17 more whose wires crossed the new cells' sites.
 
@@ -153,6 +153,23 @@ Run eco_1_1's ECO list counted 367 nets with changed wires and sign-off's ``[fro
 
 367 less the 8 reordered nets plus the 2 patch-only nets gives 361. The list hashed each wire's shapes in the router's order and walked the wire's paths, which carry no patch rectangles. It now sorts each wire's shapes before comparing, so a reordered wire is no longer listed, and gives 358 on the same databases: sign-off's 361 less the three nets changed only in a patch, which the path walk still can't see. The goal on ``nets_rerouted`` is now sign-off's own figure, 361, since that is the figure the goal is judged on.
 
+Route and repair in runs eco_1_1_record and release_1_1
+-------------------------------------------------------
+
+Run eco_1_1_record ran ``make signoff-eco THREADS=10 SIGNOFF_ECO_STEPS="lane-finish signoff-lane top-route-all eco"`` from a clean clone of commit 19bf8af, from 14:52 UTC; the ECO step took 2,884 s. The lane's sign-off was then recorded again with the lane bench's new full load (``signoff run signoff/txeq_lane.toml -j 4 --record``, ``SIGNOFF PASS``, at commit 68c4ed1), and the ECO's sign-off recorded for the first time (``signoff run signoff/txeq_eco.toml -j 10 --record`` at commit 5da0b49, ``SIGNOFF PASS txeq_eco: 30 passed``). Run release_1_1 made the ECO again from its own clean clone at 10 threads, and its logs give the same lines as eco_1_1_record's.
+
+The ECO's route destroyed 13 wires of the trunk and the root mux's inputs and routed 140 nets, in 25:32 on 10 threads. The router's violations after each iteration::
+
+    1681, 434, 375, 191, 112, 105, 64, 71, 39, 23, 23, 0
+
+The repair on the extracted route read sign-off's function constraints at SS and at FF, and the shift constraints at both corners::
+
+    eco_repair: SS before repair     worst slack max 147.9   worst slack min 44.1
+    eco_repair: FF before repair     worst slack max 276.1   worst slack min 9.4
+    eco_repair: shift before repair  worst slack max 923.0   worst slack min 9.1
+
+It added no buffer. At SS one slew miss was repaired by sizing ``u_packet_port.state_q[3]`` from ``SDFHx1`` to ``SDFHx2`` in place, which touched 5 nets, so the route after repair ran on those 5 nets and on the trunk's 13 again (18 nets, violations 239, 18, 4, 4, 0, in 15:43). Sign-off then read, on the routed ECO, setup +147.9 ps at SS and hold +9.4 ps at FF in both modes (``capture_ram_write_data[43]`` into the capture SRAM's ``wd_in[43]``), against release 1.0's +147.9 ps and +2.0 ps. Eight of the nine trunk nets came back with the same shapes, and only ``u_clock_gen.clk_root`` changed.
+
 Run eco_1_1
 -----------
 
@@ -174,9 +191,9 @@ The ECO step made release 1.1's layout with the clock trunk routed again. Its ow
 
     eco_lists: 85 cell added, 1 cell resized, 0 cell moved, 0 cell removed, 367 net rerouted
 
-The resized start cell is ``u_packet_port.state_q[3]`` (``SDFHx1`` to ``SDFHx2``), in place. Sign-off's ``[frozen]`` figures were ``cells_added`` 85, ``cells_moved`` 0, ``cells_removed`` 0, ``cells_resized`` 1 and ``nets_rerouted`` 361; the 6 nets between the two net counts were not run down. The goals in ``signoff/txeq_eco.toml`` take the ECO's own counts.
+The resized start cell is ``u_packet_port.state_q[3]`` (``SDFHx1`` to ``SDFHx2``), in place. Sign-off's ``[frozen]`` figures were ``cells_added`` 85, ``cells_moved`` 0, ``cells_removed`` 0, ``cells_resized`` 1 and ``nets_rerouted`` 361. The nets between the two counts are named above, under Net counts, and the goal on ``nets_rerouted`` now takes sign-off's figure.
 
-The sign-off step passed every check but ``record`` (``runs/signoff.csv has no row for txeq_eco``), equivalence (6 of 6), gatesim (24 of 24), bench, coverage, mutants, slack, clocks, electrical, frozen, DRC and LVS among them. The idle ratio and level figure steps failed on their scripts, which accepted only a report named ``txeq``; the top scan step failed on chain 33, whose expected length came from release 1.0's chain report (402) while the ECO's chain holds 408, and whose output then came six shifts early. The scripts now take ``--top-name`` and the ECO writes its own chain report (``scripts/eco_chain_report.py``); these three steps have not been run again, and the route's iterations, the repair figures after the route and the before-and-after table against release_1_0 are not yet written here.
+The sign-off step passed every check but ``record`` (``runs/signoff.csv has no row for txeq_eco``), equivalence (6 of 6), gatesim (24 of 24), bench, coverage, mutants, slack, clocks, electrical, frozen, DRC and LVS among them. The idle ratio and level figure steps failed on their scripts, which accepted only a report named ``txeq``; the top scan step failed on chain 33, whose expected length came from release 1.0's chain report (402) while the ECO's chain holds 408, and whose output then came six shifts early. The scripts now take ``--top-name`` and the ECO writes its own chain report (``scripts/eco_chain_report.py``); these three steps were run again below, and all of them passed in run release_1_1's one go. The route's iterations and the repair after the route are under Route and repair above, and the before-and-after table against release_1_0 is in ``runs/release_1_1.rst``.
 
 In the same clone, at commit 19f41c0 with the idle ratio's database comparison since changed (a whole run also lists the ``[frozen]`` start database, which a power-only run doesn't read, so the two runs are now held to the databases that both read), the three failed steps were run again on the build of eco_1_1, each on its own:
 
@@ -184,7 +201,7 @@ In the same clone, at commit 19f41c0 with the idle ratio's database comparison s
 - ``make level-figures-eco``: 9 passed, 0 failed; summed IR drop VDD 1.177% (0.154 + 1.023), VSS 1.673% (0.148 + 1.526).
 - ``make idle-ratio-eco`` (the power runs) and ``scripts/idle_ratio.py`` by hand on them: ``PASS idle ratio: 6.01 %`` of the workload's standard-cell power (lanes 0.0044 of 5.3308 mW each, the top's own cells 3.0681 of 9.0178 mW), against 5.06% in run release_1_0. The lane's figures now come from the lane's own bench. How much of the change comes from that bench and how much from the count's logic on the packet branch was not separated. Run with the lane's report given as the top's, the script fails as it should (``is the run of 'txeq_lane', not txeq_eco``).
 
-The flat timing step of eco_1_1 passed with SS skews of 77.0 ps (``clk_fast``), 54.3 ps (``clk_half``), 77.6 ps (``clk_qtr``) and 96.7 ps (``scan_clk`` in shift), the same to 0.1 ps as release_1_0's, although the trunk was routed again. The other clock and hold figures of the flat run are in ``build/flat_eco/txeq/flat_timing.json``. They have not yet been copied here.
+The flat timing step of eco_1_1 passed with SS skews of 77.0 ps (``clk_fast``), 54.3 ps (``clk_half``), 77.6 ps (``clk_qtr``) and 96.7 ps (``scan_clk`` in shift), the same to 0.1 ps as release_1_0's, although the trunk was routed again. Its build is gone; run release_1_1 made the same ECO, and its flat figures are in ``runs/release_1_1.rst``.
 
 Run eco_1_1_held
 ----------------
@@ -226,21 +243,21 @@ The clock figures were measured on this layout, with the lane's sign-off output 
 
    * - Flat figure
      - eco_1_1_held
-     - eco_1_1 (trunk routed again)
+     - release_1_1 (trunk routed again)
    * - skew at SS, ``clk_fast`` / ``clk_half`` / ``clk_qtr`` / ``scan_clk``
      - 77.0 / 54.3 / 77.6 / 96.7 ps
      - 77.0 / 54.3 / 77.6 / 96.7 ps
    * - worst hold, SS (function and shift, lane endpoints)
      - +30.4 ps
-     - not copied here
+     - +30.4 ps
    * - worst hold, FF (function and shift, at an SRAM)
      - +9.4 ps
-     - not copied here
+     - +9.4 ps
    * - setup at SS (lane endpoints)
      - +39.4 ps
-     - not copied here
+     - +39.4 ps
    * - worst crossing skew (``clk_half`` to ``clk_qtr``)
      - 51.1 ps against 80 ps
-     - not copied here
+     - 48.9 ps against 80 ps
 
-Release_1_0 had the same skews, hold +30.4 ps at SS, +9.4 ps (function) and +6.0 ps (shift) at FF, setup +39.4 ps and a worst crossing skew of 48.1 ps. The crossing skew from ``clk_half`` to ``clk_qtr`` is thus 3 ps above release 1.0's worst; with the trunk's wires unchanged, it comes from the ECO's other changes, and it was not run down. These include the tree below the trunk: among the 359 nets are ``clock_branch_packet`` and nine ``clock_leaf`` nets, and eco_1_1_record's ECO moved six ``clock_leaf`` nets besides ``u_clock_gen.clk_root``. The trunk routed again gave the same skews only because the router laid eight of its nine nets where they were; the held trunk keeps all nine by construction, and the release checks it. Neither the clock leaf nor the data nets of ``capture_ram_write_data[430]`` are among either run's rerouted nets; the 1 ps of hold between the two runs was not run down. The rest of sign-off (DRC, LVS, frozen, the benches), the idle ratio, the level figures and the simulations were not run on this layout, and ``ECO_HOLD_TRUNK`` stays 0 for the release run.
+Release_1_0 had the same skews, hold +30.4 ps at SS, +9.4 ps (function) and +6.0 ps (shift) at FF, setup +39.4 ps, a worst crossing skew of 48.1 ps between ``clk_fast`` and a divided clock, and 48.3 ps from ``clk_half`` to ``clk_qtr`` (integration notes of run release_1_0). The crossing skew from ``clk_half`` to ``clk_qtr`` is thus 2.8 ps above release 1.0's and 2.2 ps above release_1_1's; with the trunk's wires unchanged, it comes from the ECO's other changes, and it was not run down. These include the tree below the trunk: among the 359 nets are ``clock_branch_packet`` and nine ``clock_leaf`` nets, and eco_1_1_record's ECO moved six ``clock_leaf`` nets besides ``u_clock_gen.clk_root``. The trunk routed again gave the same skews only because the router laid eight of its nine nets where they were; the held trunk keeps all nine by construction, and the release checks it. Neither the clock leaf nor the data nets of ``capture_ram_write_data[430]`` are among either run's rerouted nets; the 1 ps of hold between the two runs was not run down. The rest of sign-off (DRC, LVS, frozen, the benches), the idle ratio, the level figures and the simulations were not run on this layout, and ``ECO_HOLD_TRUNK`` stays 0 for the release run.

@@ -29,3 +29,6 @@ release_1_0,87e901e,txeq,sign-off (whole run and --release) in the clean clone o
 eco_1_1,b7cadb0,txeq_eco,make signoff-eco from a clean clone on 10 threads (7383 s; ECO 2461 s; sign-off 30 passed with record failed; idle ratio and level figures and top scan steps failed on their scripts),,,,0,0,78337,,release_1_1_eco.rst
 eco_1_1_record,5da0b49,txeq_eco,make signoff-eco steps to the ECO from a clean clone of 19bf8af on 10 threads (ECO 2884 s; same lists as eco_1_1) and sign-off --record (SIGNOFF PASS; 30 passed),0.1479,0.000,0.0094,0,0,78337,,release_1_1_eco.rst
 eco_1_1_held,9e83aa1,txeq_eco,make eco THREADS=4 ECO_HOLD_TRUNK=2 on a copy of eco_1_1_record's build from its prerepaired database (4847 s; route 43 min); sign-off clocks and slack only,0.1479,0.000,0.0084,,,,,release_1_1_eco.rst
+release_1_1,19a1aa0,both,make signoff-eco from a clean clone on 10 threads (one go; 9577 s; all 12 steps passed),0.1479,0.000,0.0094,0,0,78337,21178,release_1_1.rst
+release_1_1,19a1aa0,txeq_lane,sign-off (whole run and --release at the default draw and --seed 2) in the clean clone of make signoff-eco,0.0188,0.000,0.0099,0,0,2799.4,11241,release_1_1.rst
+release_1_1,19a1aa0,txeq_eco,sign-off (whole run and --release) in the clean clone of make signoff-eco,0.1479,0.000,0.0094,0,0,78337,21178,release_1_1.rst

@@ -4,33 +4,33 @@ Findlay-TXEQ is the AMUX DAC precompensation block of a coherent optical transmi
 
 ![Routed top level](doc/images/txeq_routed.png)
 
-The routed top of release 1.1's ECO (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq_eco/final.odb` of run eco_1_1, with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`, and release 1.0's top in `doc/images/txeq_routed_1_0.png`.
+The routed top of release 1.1's ECO (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq_eco/final.odb` of run release_1_1, with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`, and release 1.0's top in `doc/images/txeq_routed_1_0.png`.
 
 There are two releases:
 
 - Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels, and every own script passed. `signoff run --release` then passed at both levels, and the hand-off views were collected and checked (`runs/release_1_0.rst`). `make signoff` still builds release 1.0 from the frozen RTL and scripts.
-- Release 1.1 adds the malformed packet count in bits `[27:22]` of the `STATUS` word, and changes nothing else at the ports. It is made as an ECO on release 1.0's routed top: the RTL and testbench change are patches in `eco/`, and `make eco` applies the change to release 1.0's routed database before fill, with the lanes, the floorplan and every start cell kept. Run eco_1_1 (`make signoff-eco THREADS=10` from a clean clone of commit b7cadb0, 7,383 s) built release 1.0 again, made the ECO in 2,461 s (85 cells added, 4 of them hold buffers, 1 start cell resized in place, none moved; 367 nets with changed wires in the ECO's list, 361 in sign-off's `[frozen]` figure), and its whole sign-off run passed 30 checks, equivalence, gatesim and the frozen table among them, and failed only `record`, since `runs/signoff.csv` had no row for `txeq_eco` yet. Flat timing, the lane scan simulation and the reset simulation passed on the ECO's layout. The idle ratio and level figures steps failed because their scripts read only a run named `txeq`, and the top scan simulation failed on chain 33, because it was given release 1.0's chain report (402 flops) for the ECO's chain of 408; both are fixed since (`--top-name`, `scripts/eco_chain_report.py`) and not yet run again. Release 1.1 is therefore not signed off: no `--record` or `--release` run of `txeq_eco` has been made, and the clock trunk is routed again by the ECO, as in release 1.0 (see Open items and `runs/release_1_1_eco.rst`).
+- Release 1.1 is commit 19a1aa0, and it is signed off. It adds the malformed packet count in bits `[27:22]` of the `STATUS` word, and changes nothing else at the ports. It is made as an ECO on release 1.0's routed top: the RTL and testbench change are patches in `eco/`, and `make eco` applies the change to release 1.0's routed database before fill, with the lanes, the floorplan and every start cell kept. One `make signoff-eco THREADS=10` from a clean clone of that commit (run release_1_1) ran in one go in 9,577 s: it built release 1.0 again, made the ECO (85 cells added, 4 of them hold buffers, 1 start cell resized in place, none moved, 361 nets with changed wires in sign-off's `[frozen]` figure), gave SIGNOFF PASS for `txeq_lane` and `txeq_eco`, and every own script passed on the ECO's layout. `signoff run --release` then passed for `txeq_eco` and for the lane at the default draw and with `--seed 2`, and the hand-off views were collected and checked (`runs/release_1_1.rst`, with the ECO itself in `runs/release_1_1_eco.rst`). The ECO routes the clock trunk again, as release 1.0's ECO did (see Open items).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | lane +18.8 ps; top +147.9 ps; flat +39.4 ps at lane endpoints | release_1_0 (87e901e) |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +30.4 ps SS, +9.9 ps FF; top +2.0 ps (function at FF, port `sync_i`, its worst); flat function +30.4 ps SS, +9.4 ps FF, flat shift +30.4 ps SS, +6.0 ps FF | release_1_0 (87e901e) |
-| Insertion delay, top registers and SRAMs | 350 ps, 420 ps on divided clocks | flat, SS: `clk_fast` 333.4 ps, `clk_half` 341.9 ps, `clk_qtr` 349.5 ps, SRAMs 272.0 to 300.4 ps | release_1_0 (87e901e) |
-| Insertion delay, lane registers | 600 ps | flat, SS: 368.6 ps, 42.9 ps after the top's `clk_fast` registers on average | release_1_0 (87e901e) |
-| Skew within each clock | 100 ps | flat, SS: 77.0 ps `clk_fast`, 54.3 ps `clk_half`, 77.6 ps `clk_qtr`; 96.7 ps `scan_clk` in shift | release_1_0 (87e901e) |
-| Skew on crossings between clk_fast and a divided clock | 80 ps | flat, SS: 48.1 ps worst (`clk_qtr` to `clk_fast`) | release_1_0 (87e901e) |
-| Crossings, worst slack over the six directions | slack >= 0 | flat, SS: setup +137.5 ps (`clk_qtr` to `clk_fast`), hold +64.9 ps (`clk_half` to `clk_fast`); FF: hold +17.3 ps (`clk_half` to `clk_fast`) | release_1_0 (87e901e) |
-| Idle power, standard cells | 15% of full load | 5.06% (estimate: SRAMs left out, typical corner) | release_1_0 (87e901e) |
-| SLVT share of cells | 28% | 0.44% of 111,021 cells (lane 0.23%, top 1.31%) | release_1_0 (87e901e) |
-| Lane utilization at the start | 58% | 57.3% after scan swap, 60.9% routed | release_1_0 (87e901e) |
-| Channels between partitions | 12 um | 5.93 to 5.95 um between lanes and rows, 6.05 um beside the tap SRAMs, 8.88 um between capture SRAMs | release_1_0 (87e901e) |
-| Static IR drop per rail | 3% over both levels | VDD 1.19%, VSS 1.68% (lane 0.16%, top 1.023% and 1.527%) | release_1_0 (87e901e) |
-| Latency, largest over lanes | 16 cycles, equal on all lanes | 6 cycles, spread 0 | release_1_0 (87e901e), bench at both levels |
-| Throughput | 32 samples per cycle | 32 | release_1_0 (87e901e), bench at both levels |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | lane +18.8 ps; top +147.9 ps; flat +39.4 ps at lane endpoints | release_1_1 (19a1aa0) |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +30.4 ps SS, +9.9 ps FF; top +9.4 ps (function and shift at FF, capture SRAM write data, its worst); flat function +30.4 ps SS, +9.4 ps FF, flat shift +30.4 ps SS, +9.4 ps FF | release_1_1 (19a1aa0) |
+| Insertion delay, top registers and SRAMs | 350 ps, 420 ps on divided clocks | flat, SS: `clk_fast` 333.3 ps, `clk_half` 341.8 ps, `clk_qtr` 349.4 ps, SRAMs 271.8 to 300.3 ps | release_1_1 (19a1aa0) |
+| Insertion delay, lane registers | 600 ps | flat, SS: 368.5 ps, 43.0 ps after the top's `clk_fast` registers on average | release_1_1 (19a1aa0) |
+| Skew within each clock | 100 ps | flat, SS: 77.0 ps `clk_fast`, 54.3 ps `clk_half`, 77.6 ps `clk_qtr`; 96.7 ps `scan_clk` in shift | release_1_1 (19a1aa0) |
+| Skew on crossings between clk_fast and a divided clock | 80 ps | flat, SS: 48.1 ps worst (`clk_qtr` to `clk_fast`) | release_1_1 (19a1aa0) |
+| Crossings, worst slack over the six directions | slack >= 0 | flat, SS: setup +137.5 ps (`clk_qtr` to `clk_fast`), hold +65.2 ps (`clk_half` to `clk_fast`); FF: hold +17.5 ps (`clk_half` to `clk_fast`) | release_1_1 (19a1aa0) |
+| Idle power, standard cells | 15% of full load | 5.17% (estimate: SRAMs left out, typical corner) | release_1_1 (19a1aa0) |
+| SLVT share of cells | 28% | 0.44% of 111,106 cells (lane 0.23%, top 1.31%) | release_1_1 (19a1aa0) |
+| Lane utilization at the start | 58% | 57.3% after scan swap, 60.9% routed | release_1_1 (19a1aa0) |
+| Channels between partitions | 12 um | 5.93 to 5.95 um between lanes and rows, 6.05 um beside the tap SRAMs, 8.88 um between capture SRAMs | release_1_1 (19a1aa0) |
+| Static IR drop per rail | 3% over both levels | VDD 1.19%, VSS 1.68% (lane 0.164% and 0.157%, top 1.023% and 1.526%) | release_1_1 (19a1aa0) |
+| Latency, largest over lanes | 16 cycles, equal on all lanes | 6 cycles, spread 0 | release_1_1 (19a1aa0), bench at both levels |
+| Throughput | 32 samples per cycle | 32 | release_1_1 (19a1aa0), bench at both levels |
 
-Figures that rest on the SRAM models are estimates, because the `fakeram` views have a single typical timing corner and no layout. The run records are in `runs/`, with the run table in `runs/runs.csv` and sign-off's recorded figures in `runs/signoff.csv`.
+Release 1.0's figures and the cause of each change are in `runs/release_1_1.rst`. Figures that rest on the SRAM models are estimates, because the `fakeram` views have a single typical timing corner and no layout. The run records are in `runs/`, with the run table in `runs/runs.csv` and sign-off's recorded figures in `runs/signoff.csv`.
 
 ## Building and testing
 
@@ -38,9 +38,11 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it. On a clean clone of commit b7cadb0, with an empty environment and `CI_THREADS=5`, beside a 10-thread flow run, it passed in 1,007 s (17 minutes); release 1.0's commit b9a4e7d took 34 minutes on 4 threads, and the steps now run side by side within `CI_THREADS`.
+It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it. On a clean clone of commit b7cadb0, with an empty environment and `CI_THREADS=5`, beside a 10-thread flow run, it passed in 1,007 s (17 minutes). A trial on commit 668d2f2 with `CI_THREADS=4`, beside run release_1_1, took 1,168 s and failed one step, the floorplan check's bad inputs, which expected the routing layer line of `flow/scripts/eco_route.py` at its old line number; commit 33c51d7 corrects the case, and that step then passed on its own. The lane's workload test now runs 7,659 cycles, against 5,248 before.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). It takes about three and a half hours: from a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad`. `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
+
+`make signoff-eco` builds release 1.1 from a clean checkout: release 1.0's flow of both levels, the lane's whole sign-off, the ECO on release 1.0's routed top before fill (`make eco`), the ECO's whole sign-off (`signoff/txeq_eco.toml`), and the same own scripts on the ECO's layout (`make flat-timing-eco idle-ratio-eco level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco`), ending with the decode proof below. It took 9,577 s on 10 threads in run release_1_1. `make handoff-eco RELEASE_RUN=NAME` collects the lane and release 1.1's top as `make handoff` does, and `make integration-figures-eco FIGURES_RUN=NAME` writes the integration notes' tables from release 1.1's runs. `make eco-hold-trial ECO_HOLD_TRUNK=1` routes 60 of the lane's nets with its clock root held in the form that aborts, and ends in the router's abort in about four minutes; with `ECO_HOLD_TRUNK=2` it routes them and writes its database.
 
 `make eco-decode-check` proves on the patched packet port that the malformed packet decode written from the interface document (`eco/malformed_decode.sv`) equals the port's `framing_error` pulse, and that the count follows it, by k-induction with SymbiYosys. It also reaches a tap write found malformed on its ninth word and a `STATUS` that reads two. `make eco-decode-check-bad` runs the same check on a decode that also reads the words dropped after a reset (`tests/cases/malformed_decode_bad.sv`) and passes only when the decode assertion fails.
 
@@ -48,27 +50,31 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 ## Open items
 
-Release 1.1 (the malformed packet count, as an ECO) is open: its sign-off configuration `signoff/txeq_eco.toml` has not yet had a `--record` run, so no run has given it SIGNOFF PASS, and no `--release` run was made for it or for the lane with its new bench. The ECO routes the clock trunk again with the touched nets (`ECO_HOLD_TRUNK := 0`), after two runs that held the trunk as special wires routed clean but ended with the router aborting and no database. The abort came from the trunk pins' stored access points; `ECO_HOLD_TRUNK=2` clears them and detaches the trunk's own wire for the route, and made the ECO with all nine trunk wires unchanged and the same flat skews (run eco_1_1_held, `runs/release_1_1_eco.rst`), with no whole sign-off run on that layout yet. A first hand-written count decode failed equivalence on the six count registers and was replaced by the reference netlist's cone. That decode was not kept, so its difference was not run down. The decode written from the interface document is proven equal to the patched port's `framing_error` (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts. A decode that takes ready from `pkt_in_ready_o` instead of `ready_q` differs from it while `qtr_reset_fast` or `qtr_reset_async` is high and `qtr_reset` is not yet, a window that the following `qtr_reset` clears. The ECO's own net list counts 367 nets with changed wires and sign-off's `[frozen]` figure 361; the difference was not run down.
+Release 1.1 is signed off (see above), and these items stay open with it:
 
+- The clock trunk is routed again by release 1.1's ECO with the touched nets (`ECO_HOLD_TRUNK := 0`), as release 1.0's ECO routed it. Of the nine trunk nets, eight came back with the same wires and only `u_clock_gen.clk_root` changed, and every clock figure was measured again on the ECO's layout (flat skews as release 1.0's to 0.1 ps). Three tries held the trunk. The first two routed clean and aborted as the router left, because the router writes back the stored access points of a special net's pins after it has freed them (`make eco-hold-trial` shows the abort on the lane in four minutes). The third, `ECO_HOLD_TRUNK=2`, clears those access points and detaches the trunk's own wire for the route. It made the ECO in run eco_1_1_held with all nine trunk wires unchanged and the same flat skews, and passed sign-off's clocks and slack checks (worst hold +8.4 ps, against +9.4 ps with the trunk routed again). That layout has had no whole sign-off run, so the hold goes in at the next change.
+- The first count decode, written by hand, failed equivalence and was replaced by the reference netlist's cone, the usual way to build a functional ECO. That decode was not kept, so its failure can't be shown. A decode written from the interface document alone is proven equal to the patched port's `framing_error` (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts (`runs/release_1_1_eco.rst`).
+- The ECO's own net list sees no patch rectangles, so it gives 358 nets with changed wires where sign-off's `[frozen]` figure, which the goal uses, gives 361. The three nets between them changed only in a patch, and the eight nets that the list counted before it sorted each wire's shapes were unchanged wires written back in another order.
 
-`signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_0. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs of release_1_0.
+`signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_1. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs.
 
-Weaknesses that stay in release 1.0, each with its reason:
+Weaknesses that stay, each with its reason:
 
-- The top's worst hold, +2.0 ps (function, FF, port `sync_i`), is 0.7 ps below that of run top_eco_signoff. The ECO session times only the shift view, so hold in the function view at FF is not repaired after the route.
-- The ECO's incremental route took 40 minutes on 10 threads in run release_1_0, against 50 minutes for the route stage's whole detailed route, because the router's first two iterations visit the whole die however few nets are open. It routes the clock trunk again in every ECO, since the router flags the trunk's kept wires in a new session.
+- The worst hold of release 1.1's top is +9.4 ps (function and shift at FF, the capture SRAM's write data, an estimate on the SRAM's typical view). Release 1.0's top keeps +2.0 ps (function, FF, port `sync_i`), since its ECO session times only the shift view after the route. Release 1.1's ECO repairs both views at SS and FF before and after its route.
+- Each ECO route takes 15 to 26 minutes on 10 threads however few nets are open (run release_1_1: 140 nets in 25 minutes, then 18 nets in 18 minutes on a shared machine), because the router's first iterations visit the whole die.
 - The clock tree stage's shift session adds 1,194 hold buffers for a worst miss of 16.8 ps, and `scan_clk` skew in shift is 96.7 ps of its 100 ps.
-- The lanes' registers sit 42.9 ps after the top's `clk_fast` registers on average. The parts of that offset and why it stays are in `runs/top_closure.rst`.
+- The lanes' registers sit 43.0 ps after the top's `clk_fast` registers on average (42.9 ps in release 1.0). The parts of that offset and why it stays are in `runs/top_closure.rst`.
+- The lane's full load is measured on the lane bench's own random windows with one drawn traffic set (6.3819 mW). On the eight sets that the top's workload gives its lanes the same phase reads 6.00 to 6.53 mW, so the idle ratio counts a typical lane, not the most loaded one.
 
 Known weaknesses of the bench, from its mutant runs at the default draw and with `--seed 2` (run bench_mutants), each survivor with its reason:
 
-- Top mutants 9, 11 and 91 leave a lane or gearbox branch gate open while idle. The lanes' inputs do not move while idle and a load or switch opens the lane gate anyway, and an open gearbox gate only lets the window register swap with its valid bit low, so no port changes and only power differs. The lane probes catch an open lane gate (9 and 91 on planted copies), but the top's mutant runs flatten the lanes, so the probes count only at the lane level, and there only as an extra bench, which a release leaves out. No probe watches the gearbox clocks.
+- Top mutants 9, 11 and 91 leave a lane or gearbox branch gate open while idle. The lanes' inputs do not move while idle and a load or switch opens the lane gate anyway, and an open gearbox gate only lets the window register swap with its valid bit low, so no port changes and only power differs. The lane probes catch an open lane gate (9 and 91 on planted copies), but the top's mutant runs flatten the lanes, so the probes count only at the lane level. The top's gate probe build of the bench counts as an extra bench in an ordinary run and not at a release: release 1.1's top release run (run release_1_1) kept 9 and 91 as survivors, as release 1.0's did. No probe watches the gearbox clocks.
 - Top mutants 8 and 106 make capture control read the SRAM on both `clk_half` edges of one read request. A read is issued only while capture is disarmed, so the second read returns the entry that the response register has already taken.
 - Top mutant 18 sets the Booth digit of one tap in the active register's reset value. With 8-bit samples that tap of 1 rounds to an output of 0, so the outputs equal those of the all-zero set until the next switch overwrites the register.
 - Top mutant 98 holds the tap read strobe high, so a tap read register reloads on every `clk_qtr` edge. The SRAM's output changes only on an access, and the packet port runs one command at a time, so every use of the register reads the value of its own load.
-- Lane mutants 25 (a bit of `dac_q`'s reset value inverted) and 101 (`dac_valid_q`'s reset lost) are killed only by the lane probes' extra bench. A `--release` run leaves that bench out, so at the lane's release run (default draw) mutant 25 survived and the mutant check passed with it. With `--seed 2` the lane's own bench alone misses 101 (run bench_mutants); no `--release` run was made with that draw.
+- Lane mutants 25 (a bit of `dac_q`'s reset value inverted) and 101 (`dac_valid_q`'s reset lost) were killed only by the lane probes' extra bench in release 1.0. The lane bench's own tests now kill them: the lane's `--release` runs of run release_1_1, which leave the extra bench out, listed no survivor at the default draw or with `--seed 2`.
 
-The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists of run release_1_0.
+The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists of run release_1_0, and their ECO targets on those of run release_1_1, where chain 33 holds the six count registers (408 flops).
 
 ## Repository
 
@@ -79,6 +85,7 @@ The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) 
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model and the vector generator |
 | `tests/cases/` | vectors and bad inputs written by the project |
+| `eco/` | release 1.1's RTL and testbench patches, its status merge and the decode proof |
 | `constraints/` | constraints of each level for the flow and for the two sign-off modes |
 | `flow/` | the OpenROAD flow under make, by level and stage |
 | `scripts/` | the project's own checks and simulations |
