@@ -159,8 +159,8 @@ Hand-off
 What was not run
 ----------------
 
-- ``make signoff``, release 1.0's whole run, was not run again. Steps 1 to 3 of ``make signoff-eco`` are release 1.0's flow and the lane's whole sign-off, and they rebuilt release 1.0's layouts from its frozen RTL and scripts, but release 1.0's top was not signed off again in this run. Its recorded power figure (114.33 mW) counted each lane at the top workload's 6.53 mW; with the lane's own bench each lane now counts at 6.38 mW, and a power-only run on release 1.0's layout of run eco_1_1_record read 113.17 mW, 1.0% off the recorded figure and inside the record's 2%.
-- ``make ci`` did not run in this clone. A CI trial ran on a clean clone of commit 668d2f2 with an empty environment and ``CI_THREADS=4``, beside step 1, and failed one step, the floorplan check's bad inputs, on a line number that the trunk's hold mode had moved in ``flow/scripts/eco_route.py``; commit 33c51d7 corrects it, and that step then passed on its own. The outcome of CI on the landed commit is in the README's building section.
-- The bad-input runs of the own scripts (``make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad``) were not run in this clone, apart from ``make eco-decode-check-bad`` in an earlier working clone.
+- ``make signoff``, release 1.0's whole run, was not run again. Steps 1 to 3 of ``make signoff-eco`` are release 1.0's flow and the lane's whole sign-off, and they rebuilt release 1.0's layouts from its frozen RTL and scripts, but release 1.0's top was not signed off again in this run. Its recorded power figure (114.33 mW) counted each lane at the top workload's 6.53 mW; with the lane's own bench each lane now counts at 6.38 mW, and a power-only run on release 1.0's layout of run eco_1_1_record read 113.17 mW, 1.0% off the recorded figure and inside the record's 2%. Run release_1_0_check later ran ``make signoff`` in one go from a clean clone of commit c9e5436 and gave SIGNOFF PASS at both levels, with the same 113.17 mW (``runs/release_1_0_check.rst``).
+- ``make ci`` did not run in this clone. A CI trial ran on a clean clone of commit 668d2f2 with an empty environment and ``CI_THREADS=4``, beside step 1, and failed one step, the floorplan check's bad inputs, on a line number that the trunk's hold mode had moved in ``flow/scripts/eco_route.py``; commit 33c51d7 corrects it, and that step then passed on its own. A CI trial on commit c9e5436 with ``CI_THREADS=5`` passed in 1,070 s (run ci_c9e5436); the README's building section gives it.
+- The bad-input runs of the own scripts (``make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad``) were not run in this clone, apart from ``make eco-decode-check-bad`` in an earlier working clone. They ran for run release_1_0_check, on commit c9e5436, and every bad input failed as expected.
 - No fault run: neither configuration lists a ``[[fault]]``.
 - The layout with the trunk held (run eco_1_1_held) had sign-off's clocks and slack checks and flat timing only.

@@ -32,3 +32,5 @@ eco_1_1_held,9e83aa1,txeq_eco,make eco THREADS=4 ECO_HOLD_TRUNK=2 on a copy of e
 release_1_1,19a1aa0,both,make signoff-eco from a clean clone on 10 threads (one go; 9577 s; all 12 steps passed),0.1479,0.000,0.0094,0,0,78337,21178,release_1_1.rst
 release_1_1,19a1aa0,txeq_lane,sign-off (whole run and --release at the default draw and --seed 2) in the clean clone of make signoff-eco,0.0188,0.000,0.0099,0,0,2799.4,11241,release_1_1.rst
 release_1_1,19a1aa0,txeq_eco,sign-off (whole run and --release) in the clean clone of make signoff-eco,0.1479,0.000,0.0094,0,0,78337,21178,release_1_1.rst
+release_1_0_check,c9e5436,both,make signoff from a clean clone on 10 threads on a new build machine (one go; 5814 s; all 10 steps passed; figures as release_1_0 but power 113.17 mW and idle ratio 5.16% with the lane's own full load),0.1479,0.000,0.0020,0,0,78337,21093,release_1_0_check.rst
+ci_c9e5436,c9e5436,both,.ci/run on a clean clone with an empty environment and CI_THREADS=5 (passed; 1070 s),,,,,,,,release_1_0_check.rst

@@ -8,7 +8,7 @@ The routed top of release 1.1's ECO (197.91 x 395.82 um), drawn by `flow/scripts
 
 There are two releases:
 
-- Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels, and every own script passed. `signoff run --release` then passed at both levels, and the hand-off views were collected and checked (`runs/release_1_0.rst`). `make signoff` still builds release 1.0 from the frozen RTL and scripts.
+- Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels, and every own script passed. `signoff run --release` then passed at both levels, and the hand-off views were collected and checked (`runs/release_1_0.rst`). `make signoff` still builds release 1.0 from the frozen RTL and scripts: from a clean clone of commit c9e5436, which holds release 1.1's work, it ran in one go in 5,814 s on 10 threads on a new build machine (run release_1_0_check), with SIGNOFF PASS at both levels, every own script passing, every timing, clock and level figure as in run release_1_0 and the same routed pictures; only the top's power (113.17 mW) and the idle ratio (5.16%) move, with the lane's full load now from its own bench (`runs/release_1_0_check.rst`).
 - Release 1.1 is commit 19a1aa0, and it is signed off. It adds the malformed packet count in bits `[27:22]` of the `STATUS` word, and changes nothing else at the ports. It is made as an ECO on release 1.0's routed top: the RTL and testbench change are patches in `eco/`, and `make eco` applies the change to release 1.0's routed database before fill, with the lanes, the floorplan and every start cell kept. One `make signoff-eco THREADS=10` from a clean clone of that commit (run release_1_1) ran in one go in 9,577 s: it built release 1.0 again, made the ECO (85 cells added, 4 of them hold buffers, 1 start cell resized in place, none moved, 361 nets with changed wires in sign-off's `[frozen]` figure), gave SIGNOFF PASS for `txeq_lane` and `txeq_eco`, and every own script passed on the ECO's layout. `signoff run --release` then passed for `txeq_eco` and for the lane at the default draw and with `--seed 2`, and the hand-off views were collected and checked (`runs/release_1_1.rst`, with the ECO itself in `runs/release_1_1_eco.rst`). The ECO routes the clock trunk again, as release 1.0's ECO did (see Open items).
 
 ## Targets and results
@@ -38,9 +38,9 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it. On a clean clone of commit b7cadb0, with an empty environment and `CI_THREADS=5`, beside a 10-thread flow run, it passed in 1,007 s (17 minutes). A trial on commit 668d2f2 with `CI_THREADS=4`, beside run release_1_1, took 1,168 s and failed one step, the floorplan check's bad inputs, which expected the routing layer line of `flow/scripts/eco_route.py` at its old line number; commit 33c51d7 corrects the case, and that step then passed on its own. The lane's workload test now runs 7,659 cycles, against 5,248 before.
+It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it. On a clean clone of commit b7cadb0, with an empty environment and `CI_THREADS=5`, beside a 10-thread flow run, it passed in 1,007 s (17 minutes). A trial on commit 668d2f2 with `CI_THREADS=4`, beside run release_1_1, took 1,168 s and failed one step, the floorplan check's bad inputs, which expected the routing layer line of `flow/scripts/eco_route.py` at its old line number; commit 33c51d7 corrects the case, and that step then passed on its own. A trial on commit c9e5436, with an empty environment and `CI_THREADS=5`, passed in 1,070 s (run ci_c9e5436). The lane's workload test now runs 7,659 cycles, against 5,248 before.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). It takes about three and a half hours: from a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad`. `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). From a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s; on the present build machine, from a clean clone of commit c9e5436 (run release_1_0_check), it ran in 5,814 s, with 3,348 s and 942 s for those two steps. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad eco-decode-check-bad`; every bad input failed as expected in run release_1_0_check (`runs/release_1_0_check.rst`). `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
 
 `make signoff-eco` builds release 1.1 from a clean checkout: release 1.0's flow of both levels, the lane's whole sign-off, the ECO on release 1.0's routed top before fill (`make eco`), the ECO's whole sign-off (`signoff/txeq_eco.toml`), and the same own scripts on the ECO's layout (`make flat-timing-eco idle-ratio-eco level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco`), ending with the decode proof below. It took 9,577 s on 10 threads in run release_1_1. `make handoff-eco RELEASE_RUN=NAME` collects the lane and release 1.1's top as `make handoff` does, and `make integration-figures-eco FIGURES_RUN=NAME` writes the integration notes' tables from release 1.1's runs. `make eco-hold-trial ECO_HOLD_TRUNK=1` routes 60 of the lane's nets with its clock root held in the form that aborts, and ends in the router's abort in about four minutes; with `ECO_HOLD_TRUNK=2` it routes them and writes its database.
 
