@@ -52,7 +52,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 Release 1.1 is signed off (see above), and these items stay open with it:
 
-- The clock trunk is routed again by release 1.1's ECO with the touched nets (`ECO_HOLD_TRUNK := 0`), as release 1.0's ECO routed it. Of the nine trunk nets, eight came back with the same wires and only `u_clock_gen.clk_root` changed, and every clock figure was measured again on the ECO's layout (flat skews as release 1.0's to 0.1 ps). Three tries held the trunk. The first two routed clean and aborted as the router left, because the router writes back the stored access points of a special net's pins after it has freed them (`make eco-hold-trial` shows the abort on the lane in four minutes). The third, `ECO_HOLD_TRUNK=2`, clears those access points and detaches the trunk's own wire for the route. It made the ECO in run eco_1_1_held with all nine trunk wires unchanged and the same flat skews, and passed sign-off's clocks and slack checks (worst hold +8.4 ps, against +9.4 ps with the trunk routed again). That layout has had no whole sign-off run, so the hold goes in at the next change.
+- The clock trunk is routed again by release 1.1's ECO with the touched nets (`ECO_HOLD_TRUNK := 0`), as release 1.0's ECO routed it. Of the nine trunk nets, eight came back with the same wires and only `u_clock_gen.clk_root` changed, and every clock figure was measured again on the ECO's layout (flat skews as release 1.0's to 0.1 ps). Three tries held the trunk. The first two routed clean and aborted as the router left, because the router writes back the stored access points of a special net's pins after it has freed them (`make eco-hold-trial` shows the abort on the lane in four minutes). The third, `ECO_HOLD_TRUNK=2`, clears those access points and detaches the trunk's own wire for the route. It made the ECO in run eco_1_1_held with all nine trunk wires unchanged and the same flat skews, and passed sign-off's clocks and slack checks (worst hold +8.4 ps, against +9.4 ps with the trunk routed again). Run eco_1_1_held_full then made that ECO again on release 1.0's build of run release_1_0_check and gave it the whole sign-off and every own script: SIGNOFF PASS for `txeq_eco` with `record` passing, worst hold +8.4 ps, `nets_rerouted` 360, and release 1.0's insertion delays and skews (`runs/trunk_held.rst`). It was not a clean one-go run, and a clean run with the hold as the default could not end within this release's working time, so the hold goes in as the default at the next change.
 - The first count decode, written by hand, failed equivalence and was replaced by the reference netlist's cone, the usual way to build a functional ECO. That decode was not kept, so its failure can't be shown. A decode written from the interface document alone is proven equal to the patched port's `framing_error` (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts (`runs/release_1_1_eco.rst`).
 - The ECO's own net list sees no patch rectangles, so it gives 358 nets with changed wires where sign-off's `[frozen]` figure, which the goal uses, gives 361. The three nets between them changed only in a patch, and the eight nets that the list counted before it sorted each wire's shapes were unchanged wires written back in another order.
 
