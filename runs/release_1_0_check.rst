@@ -79,3 +79,5 @@ CI trial
 --------
 
 ``.ci/run`` ran on a clean clone of commit c9e5436 with an empty environment (``env -i`` with only ``PATH`` and ``CI_THREADS=5``) beside step 1, and passed in 1,070 s. Its longest steps were the ECO's function checks (839 s), the top's (516 s) and the lane's (231 s).
+
+A second trial ran on commit 3e14858, whose changes after c9e5436 are records only, on a clean clone with an empty environment and no ``CI_THREADS``, so on all 15 threads as CI itself runs, with nothing else on the machine, and passed in 695 s; its longest steps were the ECO's function checks (399 s) and the top's (305 s).

@@ -35,3 +35,4 @@ release_1_1,19a1aa0,txeq_eco,sign-off (whole run and --release) in the clean clo
 release_1_0_check,c9e5436,both,make signoff from a clean clone on 10 threads on a new build machine (one go; 5814 s; all 10 steps passed; figures as release_1_0 but power 113.17 mW and idle ratio 5.16% with the lane's own full load),0.1479,0.000,0.0020,0,0,78337,21093,release_1_0_check.rst
 ci_c9e5436,c9e5436,both,.ci/run on a clean clone with an empty environment and CI_THREADS=5 (passed; 1070 s),,,,,,,,release_1_0_check.rst
 eco_1_1_held_full,c9e5436,txeq_eco,make signoff-eco THREADS=4 ECO_HOLD_TRUNK=2 from the eco step on a copy of release_1_0_check's build (8662 s; all 9 steps passed; SIGNOFF PASS 31 with record; trunk wires kept),0.1479,0.000,0.0084,0,0,78337,21178,trunk_held.rst
+ci_3e14858,3e14858,both,.ci/run on a clean clone with an empty environment on all 15 threads (passed; 695 s),,,,,,,,release_1_0_check.rst
