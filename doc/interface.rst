@@ -212,7 +212,9 @@ Tributaries are numbered XI = 0, XQ = 1, YI = 2, YQ = 3.
 
 ``CAPTURE_ARM`` clears the capture write pointer and starts capture in all four tributaries. Each taken sample word then writes its sixteen new samples into the tributary's capture buffer at the write pointer, and the pointer advances by one, wrapping from 255 to 0. ``CAPTURE_FREEZE`` stops capture. The buffers then hold the last 256 words taken before the freeze, the oldest at the write pointer once it has wrapped. Capture is also stopped by squelch, since squelch stops taking words.
 
-``CAPTURE_READ`` returns the header as received, then the buffer entry at the given address in four words, bits ``[31:0]`` first. An entry holds the new samples of window 0 in bits ``[63:0]`` and those of window 1 in bits ``[127:64]``, each as x[0] to x[7] from the lowest byte. While capture is armed the buffer is being written, so the read is refused: the response header has bit 24 set and the four data words are 0.
+``CAPTURE_READ`` returns the header as received, with bit 24 set only when the read is refused, then the buffer entry at the given address in four words, bits ``[31:0]`` first. An entry holds the new samples of window 0 in bits ``[63:0]`` and those of window 1 in bits ``[127:64]``, each as x[0] to x[7] from the lowest byte. While capture is armed the buffer is being written, so the read is refused: the response header has bit 24 set and the four data words are 0.
+
+A tap store word or capture entry that has not been written since power-up holds undefined data, for ``TAP_READ``, ``TAP_LOAD`` and ``CAPTURE_READ`` alike.
 
 ``CONTROL`` sets the squelch bit. ``STATUS`` returns the header as received, then one status word, and clears the framing error flag and the malformed packet count.
 
@@ -233,6 +235,8 @@ Tributaries are numbered XI = 0, XQ = 1, YI = 2, YQ = 3.
      - malformed packets dropped since reset or the last ``STATUS``, saturating at 63 (from release 1.1; 0 in release 1.0)
    * - ``[21:16]``
      - set made active by the last switch
+   * - ``[15:14]``
+     - 0
    * - ``[13:8]``
      - set written by the last load
    * - ``[7:0]``
@@ -277,6 +281,8 @@ Collisions
      - Packet order. A read while armed is refused as above.
    * - ``CAPTURE_FREEZE`` while squelched, or a read while squelched
      - Executed as usual. The capture clocks run while a capture command is in flight.
+   * - ``CAPTURE_ARM``, ``CAPTURE_FREEZE`` or ``CAPTURE_READ`` while ``rst_half_n`` is asserted
+     - The command completes at the port. An arm or freeze applied during the reset has no effect, and a read returns the stored entry.
    * - A command while the sink holds ``pkt_out_ready_i`` low
      - Not taken until the pending response has been sent.
    * - Reset of the quarter-rate domain part-way through a packet

@@ -94,14 +94,14 @@ Tap store and load sequence
 
 Each tributary has one 64x256 SRAM (``fakeram7_64x256``) on ``clk_qtr``. Word s holds set s of both lanes of the tributary, sub-DAC 0's lane in bits ``[127:0]``.
 
-A ``TAP_LOAD`` of set s runs a fixed sequence of ``clk_qtr`` edges. On edge Q0 all four SRAMs take address s. On Q1 the four 256-bit read registers take the words and ``tap_load_i`` rises for every lane. It falls on Q2, so each lane writes its shadow register on the four ``clk_fast`` edges that follow Q1. The load is busy from the edge that takes the command until Q2.
+A ``TAP_LOAD`` of set s runs a fixed sequence of ``clk_qtr`` edges. On edge Q0, the ``clk_qtr`` edge after the one that takes the command, all four SRAMs take address s. On Q1 the four 256-bit read registers take the words and ``tap_load_i`` rises for every lane. It falls on Q2, so each lane writes its shadow register on the four ``clk_fast`` edges that follow Q1. The load is busy from the edge that takes the command until Q2.
 
-A ``TAP_SWITCH`` is taken only when no load is busy. A ``clk_qtr`` request register then rises for one ``clk_qtr`` cycle, and the single switch strobe register, on ``clk_fast``, is high in the ``clk_fast`` cycle that follows the first ``clk_fast`` edge after that ``clk_qtr`` edge. The strobe drives ``tap_switch_i`` of all eight lanes through buffers only, and each lane copies shadow to active on a fixed edge after it.
+A ``TAP_SWITCH`` is taken only when no load is busy. A ``clk_qtr`` request register then rises on the edge that takes the command, for one ``clk_qtr`` cycle, and the single switch strobe register, on ``clk_fast``, is high in the ``clk_fast`` cycle that follows the first ``clk_fast`` edge after that ``clk_qtr`` edge. The strobe drives ``tap_switch_i`` of all eight lanes through buffers only, and each lane copies shadow to active on a fixed edge after it.
 
 Capture buffer
 ~~~~~~~~~~~~~~
 
-Each tributary has one 256x128 SRAM (``fakeram_256x128``) on ``clk_half``. While capture is armed, every sample word taken writes its sixteen new samples at the write pointer. A word taken on ``clk_half`` edge H is written on the next ``clk_half`` edge, when the buffer was armed before that edge. Each tributary keeps its own copy of the write pointer and of the armed and wrapped flags, and the copies move together because the four words are taken together. A frozen buffer holds the words taken from the arm up to two ``clk_half`` edges before the edge that applies the freeze. Arm, freeze and read requests last one ``clk_qtr`` cycle and are applied on the first ``clk_half`` edge that sees them.
+Each tributary has one 256x128 SRAM (``fakeram_256x128``) on ``clk_half``. While capture is armed, every sample word taken writes its sixteen new samples at the write pointer. A word taken on ``clk_half`` edge H is written on the next ``clk_half`` edge, when the buffer was armed before that edge. Each tributary keeps its own copy of the write pointer and of the armed and wrapped flags, and the copies move together because the four words are taken together. Arm, freeze and read requests are registered on the ``clk_qtr`` edge that takes the command and are applied on the next ``clk_half`` edge. A frozen buffer holds the words taken from the ``clk_half`` edge that applies the arm up to the ``clk_half`` edge before the one that applies the freeze.
 
 Clocks
 ------
@@ -137,7 +137,7 @@ Clock tree structure
 
 ``clk_fast`` and ``scan_clk`` meet in the root mux (``txeq_clock_mux``), which selects ``scan_clk`` while ``test_mode`` is high. The mux drives an ungated trunk, and every register and SRAM clock pin is behind exactly one clock gate (``txeq_clock_gate``, an ICG cell) where its branch leaves the trunk. The gate's test enable is ``test_mode``, so in scan shift every branch is open. No gate has its enable tied high, because a timer passes no edge through such a gate. A branch that is always on takes its enable from a register.
 
-The test enable does not depend on ``scan_en``, so every branch is also open while ``test_mode`` is high and ``scan_en`` is low. The block then runs its function on ``scan_clk``, and every register, the divided domains included, is clocked on every edge. The divide counter still steps on each edge, and the gearbox sends window 0 of the word taken on an edge after which ``sync_phase_o`` is odd and window 1 of the word taken on the next edge, so the source must hold each word over those two edges. The latency is then 6 ``scan_clk`` cycles.
+The test enable does not depend on ``scan_en``, so every branch is also open while ``test_mode`` is high and ``scan_en`` is low. Every register, the divided domains included, is then clocked on every ``scan_clk`` edge, and the data path runs on ``scan_clk`` with the lanes' active sets. The divide counter still steps on each edge, and the gearbox sends window 0 of the word taken on an edge after which ``sync_phase_o`` is odd and window 1 of the word taken on the next edge, so the source must hold each word over those two edges. The latency is then 6 ``scan_clk`` cycles. Packets are specified only while ``test_mode`` is low.
 
 A divided branch gate is also the divider. Its enable is the branch enable combined with the divide counter's phase, so a ``clk_half`` gate passes one ``clk_fast`` pulse in two and a ``clk_qtr`` gate one in four. Divided branches thereby have the same cell depth as ``clk_fast`` branches, and their insertion delay matches without padding. Each divided clock has a 25% or 12.5% duty cycle, which is harmless because every register uses the rising edge.
 
@@ -204,16 +204,16 @@ Divide counter and re-phase
 
 The divide counter ``phase`` is a two-bit ``clk_fast`` counter. A ``clk_qtr`` edge and a ``clk_half`` edge occur at every ``clk_fast`` edge at which the counter moves from 3 to 0, and a further ``clk_half`` edge where it moves from 1 to 2. ``sync_phase_o`` is the counter value registered once, so in the cycle after edge E it shows the value that the counter held in the cycle before E.
 
-``sync_i`` sets the phase to match the upstream DSP. When ``sync_i`` is high at ``clk_fast`` edge E, the block re-phases so that the divided clocks rise at E + 4n for every n of 2 or more (``clk_half`` also at E + 4n + 2). When the counter is already in that phase nothing changes. Otherwise the counter holds on edges E + 2 onward for one to three edges until it reaches the new phase, and every divided branch enable is forced low while it holds, whatever the count. The new phase is in force from E + 4 at the latest. A further ``sync_i`` during a hold restarts the count, so the last one wins. A re-phase therefore only lengthens a divided period and never shortens one. A word that the upstream DSP presents during the re-phase may be taken or not, and the gearbox sends no window in the held cycles, so the outputs carry the squelch code there.
+``sync_i`` sets the phase to match the upstream DSP. When ``sync_i`` is high at ``clk_fast`` edge E, the block re-phases so that the divided clocks rise at E + 4n for every n of 2 or more (``clk_half`` also at E + 4n + 2). When the counter is already in that phase nothing changes. Otherwise the counter holds on edges E + 2 onward for one to three edges until it reaches the new phase, and every divided branch enable is forced low while it holds, whatever the count. The new phase is in force from E + 4 at the latest. A further ``sync_i`` during a hold restarts the count, so the last one wins. A re-phase therefore only lengthens a divided period and never shortens one. A word that the upstream DSP presents during the re-phase may be taken or not. Every word taken keeps the latency of 6 ``clk_fast`` edges, and the outputs carry the squelch code in the cycles that the longer divided period leaves without a window.
 
-The divide counter keeps running through a reset of any one domain. While all three resets are asserted together, which is the case at power-up, it is held at 2 and ``sync_i`` is ignored. The first divided edge then falls on the second ``clk_fast`` edge after the last reset is released, the edge on which the synchronized resets release, so every domain sees its reset on at least one edge of its own clock. This hold uses the asynchronous forms of the resets, because the synchronized forms would release the counter only after the divided domains had missed their reset.
+The divide counter keeps running through a reset of any one domain. While all three resets are asserted together, which is the case at power-up, it is held at 2 and ``sync_i`` is ignored. The first divided edge then falls on the fourth ``clk_fast`` edge after the last reset pin rises, the edge on which the synchronized resets release, so every domain sees its reset on at least one edge of its own clock. This hold uses the asynchronous forms of the resets, because the synchronized forms would release the counter only after the divided domains had missed their reset.
 
 Resets
 ------
 
 Each functional domain has its own reset pin, asserted asynchronously and released through a synchronizer. Because ASAP7 scan flip-flops have no asynchronous reset, logic uses a fully synchronous form of each reset.
 
-For each domain the pin goes through a two-stage synchronizer with asynchronous assertion (``txeq_reset_sync``) on the ``control`` branch, and then through two further ``clk_fast`` flip-flops that synchronize both edges. The second form opens the domain's clock gates and, retimed once into ``clk_half`` or ``clk_qtr``, resets the domain's logic, so that every register of a domain in the top enters and leaves reset on the same edge. The lanes follow two edges later, as the next paragraph gives. The asynchronous form is used only to force ``pkt_in_ready_o``, ``pkt_out_valid_o`` and ``pkt_out_last_o`` low at once (the synchronized forms then hold them low until the packet port's own reset has acted on a ``clk_qtr`` edge), to open the ``control`` branch at power-up and to hold the divide counter during a reset of all three domains. The ``control`` branch enable is a register that the synchronized fast reset sets and nothing clears, ORed with the asynchronous fast reset. One register drives the lanes' ``rst_n`` port, a copy of the fast reset.
+For each domain the pin goes through a two-stage synchronizer with asynchronous assertion (``txeq_reset_sync``) on the ``control`` branch, and then through two further ``clk_fast`` flip-flops that synchronize both edges. The second form opens the domain's clock gates and, retimed once into ``clk_half`` or ``clk_qtr``, resets the domain's logic, so that every register of a domain in the top enters and leaves reset on the same edge. The lanes follow two edges later, as the next paragraph gives. The asynchronous form is used only to force ``pkt_in_ready_o``, ``pkt_out_valid_o`` and ``pkt_out_last_o`` low at once and block the packet port's own handshakes with them (the synchronized forms then hold both until the packet port's own reset has acted on a ``clk_qtr`` edge), to open the ``control`` branch at power-up and to hold the divide counter during a reset of all three domains. The ``control`` branch enable is a register that the synchronized fast reset sets and nothing clears, ORed with the asynchronous fast reset. One register drives the lanes' ``rst_n`` port, a copy of the fast reset.
 
 A lane registers ``rst_n`` once more, so it enters and leaves reset two ``clk_fast`` edges after the rest of the fast domain. It is in reset from the second edge at which its ``rst_n`` is low up to and including the first edge at which it is high again, and on each of these edges it clears ``dac_o``, ``dac_valid_o``, the valid bits of its pipeline and both tap registers. After the reset, ``dac_valid_o`` rises ``LANE_LATENCY`` edges after the lane takes a window with ``win_valid_i`` high, as in the pipeline, and ``dac_o`` stays 0 until a loaded set is switched in, because the all-zero set gives 0 for every window. The output stage drives the squelch code throughout the fast reset, so none of this reaches the top's ports.
 
@@ -226,7 +226,7 @@ A reset must be held for at least 8 edges of its domain's own clock (8 ns for ``
      - Own domain
      - Other domains
    * - ``rst_fast_n``
-     - Gearboxes, lanes and output stage are cleared. Both tap registers of every lane are cleared to zero, so the lanes output 0 until a set is loaded and switched. Outputs carry the squelch code.
+     - Gearboxes, lanes and output stage are cleared. Both tap registers of every lane are cleared to zero, so the lanes output 0 until a set is loaded and switched. Outputs carry the squelch code from the third ``clk_fast`` edge after ``rst_fast_n`` falls.
      - A load or switch that reaches the lanes during the reset has no effect there, and completes at the packet port. The squelch bit, the framing error flag, the malformed packet count, the tap store and the capture buffer keep their state.
    * - ``rst_half_n``
      - Input stages and capture control are cleared. Capture is disarmed, and its pointer and wrapped flag are cleared. The capture SRAM contents are kept.
@@ -235,16 +235,16 @@ A reset must be held for at least 8 edges of its domain's own clock (8 ns for ``
      - Packet port and tap store control are cleared. The squelch bit is set, and the framing error flag and the malformed packet count are cleared. A packet in flight is lost, and a write to the tap store either completes or does not start. A pending load or switch is cancelled. The tap store contents are kept.
      - The lanes keep their shadow and active sets. Because squelch is set, the outputs carry the squelch code and the branches go idle.
 
-A transfer is never accepted at a port while the logic behind it is in reset. ``pkt_in_ready_o`` and ``pkt_out_valid_o`` are forced low from the asynchronous assertion of ``rst_qtr_n`` until the first ``clk_qtr`` edge after the packet port's synchronous reset has acted, ``smp_valid_i`` is ignored while the half domain is in reset, and the outputs carry the squelch code while the fast domain is in reset.
+A transfer is never accepted at a port while the logic behind it is in reset. ``pkt_in_ready_o`` and ``pkt_out_valid_o`` are forced low from the asynchronous assertion of ``rst_qtr_n`` until the first ``clk_qtr`` edge after the packet port's synchronous reset has acted, ``smp_valid_i`` is ignored while the half domain is in reset, and the outputs carry the squelch code while the fast domain is in reset. Words are taken again from the first ``clk_half`` edge at or after the seventh ``clk_fast`` edge after ``rst_half_n`` rises.
 
 Squelch
 -------
 
-Squelch is the ``CONTROL`` bit of the packet port, set by the quarter-rate reset. The clock generator keeps a ``clk_fast`` copy of it, which is also high while the quarter-rate domain is in reset. The copy follows the second form of that reset, so it rises on the third ``clk_fast`` edge after ``rst_qtr_n`` falls, and the outputs carry the squelch code from the fourth. While squelched, the output stage drives the squelch code at once, the input stages take no words and capture stops writing. Squelch leaves capture armed, so writing resumes with the first word taken after squelch is left. A drain counter of 24 ``clk_fast`` cycles starts when the copy rises and restarts while the fast domain is in reset. When it expires the branches are idle and the ``lane``, ``gear``, ``output``, ``input`` and ``capture`` gates close. The last edge that these gates pass is the 26th ``clk_fast`` edge after the ``clk_qtr`` edge that sets squelch, and every valid bit in the data path is then low.
+Squelch is the ``CONTROL`` bit of the packet port, set by the quarter-rate reset. The clock generator keeps a ``clk_fast`` copy of it, which is also high while the quarter-rate domain is in reset. The copy follows the second form of that reset, so it rises on the third ``clk_fast`` edge after ``rst_qtr_n`` falls, and the outputs carry the squelch code from the fourth. While squelched, the output stage drives the squelch code at once, the input stages take no words and capture stops writing. Squelch leaves capture armed, so writing resumes with the first word taken after squelch is left. A drain counter of 24 ``clk_fast`` cycles starts when the copy rises and restarts on every ``clk_fast`` edge on which the second form of the fast reset is asserted. When it expires the branches are idle and the ``lane``, ``gear``, ``output``, ``input`` and ``capture`` gates close. The last edge that these gates pass is the 26th ``clk_fast`` edge after the ``clk_qtr`` edge that sets squelch, and every valid bit in the data path is then low.
 
 A branch gate nevertheless opens while its domain's reset is asserted, and while the branch has work in flight: a tap load or switch for the ``lane`` branch, and a capture arm, freeze or read for the ``capture`` branch. Configuration and read-back therefore work while squelched.
 
-Leaving squelch opens the gates, which pass edges from the third ``clk_fast`` edge after the ``clk_qtr`` edge that clears squelch. When the branches were idle, the first word is taken on the second ``clk_half`` edge after that ``clk_qtr`` edge, and when they were still draining, on the first. Outputs follow after the fixed latency and carry the squelch code until then.
+Leaving squelch opens the gates, which pass edges from the third ``clk_fast`` edge after the ``clk_qtr`` edge that clears squelch. When the branches were idle, the first word is taken on the second ``clk_half`` edge after that ``clk_qtr`` edge, and when they were still draining, on the first. Outputs follow after the fixed latency. A window that reaches the output stage after squelch is left is shown, also when its word was taken before squelch was set.
 
 .. list-table::
    :header-rows: 1
