@@ -1,16 +1,20 @@
 --- a/tb/txeq_tb.sv
 +++ b/tb/txeq_tb.sv
-@@ -46,6 +46,9 @@
+@@ -46,6 +46,13 @@
    // The quarter-rate reset's second form raises the squelch copy on the third edge after the pin falls
    localparam int QTR_SQUELCH_EDGE = 2;
  
++  // Output budget of pkt_in_ready_o, and the length of a quarter reset under a held word
++  localparam real READY_BUDGET_NS = 1.6;
++  localparam int HELD_RESET_CYCLES = 36;
++
 +  // Malformed-packet count in STATUS bits [27:22]
 +  localparam int MALFORMED_LIMIT = 63;
 +
    localparam int OP_NOP = 0;
    localparam int OP_TAP_WRITE = 1;
    localparam int OP_TAP_LOAD = 2;
-@@ -321,6 +324,8 @@
+@@ -321,6 +328,8 @@
    bit                         half_reset_model = 1'b1;
    longint                     half_reset_edge = 0;
    bit                         framing_model = 1'b0;
@@ -19,15 +23,18 @@
    int                         load_set_model = 0;
    bit                         load_set_known = 1'b1;
    bit                         load_since_reset = 1'b0;
-@@ -365,6 +370,7 @@
+@@ -363,8 +372,10 @@
+   bit             sink_hold = 1'b0;
+   int             stall_left = 0;
    bit             qtr_reset_event = 1'b0;
++  bit             source_held = 1'b0;
    longint         packets_taken = 0;
    longint         responses_taken = 0;
 +  longint         words_taken = 0;
  
    // Vectors from the reference model
    logic [TAP_WORD_BITS-1:0]               vector_taps [TRIBUTARIES + 1];
-@@ -850,9 +856,9 @@
+@@ -850,9 +861,9 @@
      logic [31:0] status;
      bit pointer_moving;
      pointer_moving = capture_armed && sample_mode != SAMPLES_OFF && !squelch_model;
@@ -39,7 +46,7 @@
      if (!capture_pointer_known || pointer_moving) mask &= ~32'h2000_00ff;
      if (!switch_set_known) mask &= ~32'h003f_0000;
      if (!load_set_known) mask &= ~32'h0000_3f00;
-@@ -951,6 +957,8 @@
+@@ -951,6 +962,8 @@
          expect_response(command.header, '1, 1'b0);
          expect_response(status, mask, 1'b1);
          framing_model = 1'b0;
@@ -48,7 +55,7 @@
          busy_until(READY_AFTER_RESPONSE, 0, 0);
          response_edge = edge_index + STATUS_HEADER_EDGE;
        end
-@@ -1019,8 +1027,12 @@
+@@ -1019,8 +1032,12 @@
      if (pkt_in_valid_i && ready_previous && rst_qtr_n && !qtr_reset_event) begin
        word = source_queue.pop_front();
        took_word = 1'b1;
@@ -62,7 +69,23 @@
        if (word.ends_command) begin
          command = command_queue.pop_front();
          opcode = int'(command.header[31:28]);
-@@ -1246,13 +1258,13 @@
+@@ -1059,12 +1076,12 @@
+       end else if (expected_responses.size() == 0) check(!pkt_out_valid_o, "pkt_out_valid_o high with no response due");
+     end
+ 
+-    // Offer the next source word
+-    if (rst_qtr_n && source_queue.size() > 0 && hold_left == 0) begin
++    // Offer the next source word, unless a test holds its own word on the pins
++    if (rst_qtr_n && !source_held && source_queue.size() > 0 && hold_left == 0) begin
+       pkt_in_valid_i = 1'b1;
+       pkt_in_data_i = source_queue[0].data;
+       pkt_in_last_i = source_queue[0].last;
+-    end else begin
++    end else if (!source_held) begin
+       pkt_in_valid_i = 1'b0;
+       pkt_in_data_i = draw.bits32();
+       pkt_in_last_i = draw.below(2) == 1;
+@@ -1246,13 +1263,13 @@
      int waited;
      longint progress;
      waited = 0;
@@ -79,7 +102,7 @@
          waited = 0;
        end
        if (waited > 400) fail("packet port made no progress in 400 cycles");
-@@ -1338,6 +1350,51 @@
+@@ -1338,6 +1355,51 @@
      check(expected_responses.size() == 0 && !pkt_out_valid_o, "a response is left over");
    endtask
  
@@ -131,7 +154,7 @@
    // Model of each domain's reset
  
    function automatic void fast_reset_asserted();
-@@ -1366,6 +1423,7 @@
+@@ -1366,6 +1428,7 @@
      end
      squelch_model = 1'b1;
      framing_model = 1'b0;
@@ -139,7 +162,170 @@
      load_set_model = 0;
      load_set_known = 1'b1;
      load_since_reset = 1'b0;
-@@ -2203,6 +2261,61 @@
+@@ -1377,7 +1440,7 @@
+     hold_left = 0;
+     response_edge = -1;
+     ready_rule = READY_AFTER_RESET;
+-    pkt_in_valid_i = 1'b0;
++    if (!source_held) pkt_in_valid_i = 1'b0;
+   endfunction
+ 
+   task automatic check_port_forced_low();
+@@ -1781,6 +1844,153 @@
+     status();
+   endtask
+ 
++  // Quarter reset with one word held on the packet pins, called right after the tick of a clk_qtr edge
++  // rst_qtr_n falls 3/8 of a period into the given clk_fast cycle after that edge. The word stays on the pins
++  // through the first clk_qtr edge at least READY_BUDGET_NS after the fall, and through extra_edges more. A late
++  // word is raised only after the first clk_qtr edge that follows the fall.
++  task automatic hold_across_reset(input string name, input logic [31:0] data, input int phase, input int extra_edges,
++                                   input bit late);
++    longint start_edge;
++    longint fall_edge;
++    longint first_edge;
++    longint word_edge;
++    longint last_edge;
++    bit ready_at_fall;
++    string offer;
++    start_edge = cycle;
++
++    // Offer the word
++    source_held = 1'b1;
++    if (!late) begin
++      pkt_in_valid_i = 1'b1;
++      pkt_in_data_i = data;
++      pkt_in_last_i = 1'b1;
++    end
++
++    // Assert rst_qtr_n under the word
++    wait_cycles(phase);
++    #(period_ns / 8.0);
++    ready_at_fall = pkt_in_ready_o;
++    rst_qtr_n = 1'b0;
++    qtr_reset_asserted();
++    fall_edge = cycle;
++
++    // Find the clk_qtr edges after the fall
++    first_edge = fall_edge + 1;
++    while (!is_qtr_edge(first_edge)) first_edge++;
++    word_edge = first_edge;
++    while (real'(word_edge - fall_edge) * period_ns - 3.0 * period_ns / 8.0 < READY_BUDGET_NS) word_edge += 4;
++    last_edge = word_edge + 4 * extra_edges;
++
++    // A held word on an edge inside the ready budget can only be judged if ready was low before the fall too
++    if (late) check(word_edge > first_edge, $sformatf("late %s would miss clk_qtr edge %0d", name, word_edge));
++    else check(word_edge == first_edge || !ready_at_fall,
++               $sformatf("%s sits on clk_qtr edge %0d, inside the ready budget after the fall", name, first_edge));
++    offer = late ? string'("raised after the fall") : string'("held across the fall");
++    $display("  %s: fall in cycle %0d after clk_qtr edge %0d, ready %0b, word %s, first edge past the budget %0d, held to %0d",
++             name, phase, start_edge, ready_at_fall, offer, word_edge, last_edge);
++    check_port_forced_low();
++
++    // Raise a late word
++    if (late) begin
++      wait_until(first_edge);
++      pkt_in_valid_i = 1'b1;
++      pkt_in_data_i = data;
++      pkt_in_last_i = 1'b1;
++    end
++
++    // Keep the word offered with ready low
++    while (cycle < last_edge) begin
++      @(tick);
++      check(!pkt_in_ready_o, "pkt_in_ready_o rose while rst_qtr_n is asserted");
++    end
++    pkt_in_valid_i = 1'b0;
++    source_held = 1'b0;
++
++    // Release the reset
++    wait_until(fall_edge + HELD_RESET_CYCLES);
++    release_reset("qtr");
++  endtask
++
++  // Leave squelch after a quarter reset and compare the outputs with the kept active set
++  task automatic resume_after_reset();
++    longint compared;
++    squelch(1'b0);
++    compared = valid_output_cycles;
++    measuring = 1'b1;
++    wait_cycles(40);
++    measuring = 1'b0;
++    check(valid_output_cycles - compared >= 32,
++          $sformatf("only %0d output cycles compared after the quarter reset", valid_output_cycles - compared));
++    status();
++  endtask
++
++  task automatic run_reset_qtr_word();
++    int opcodes [2] = '{OP_TAP_SWITCH, OP_CAPTURE_ARM};
++    string names [2] = '{"TAP_SWITCH", "CAPTURE_ARM"};
++    logic [TAP_WORD_BITS-1:0] data;
++    longint taken;
++
++    // Make set 24 active on traffic
++    write_set(24, 1'b0);
++    write_set(25, 1'b0);
++    write_set(26, 1'b0);
++    load_and_switch(24);
++    squelch(1'b0);
++    sample_mode = SAMPLES_RANDOM;
++    wait_cycles(40);
++
++    $display("phase: capture armed and frozen on traffic");
++    command(OP_CAPTURE_ARM);
++    command(OP_CAPTURE_FREEZE, 0, 0, 4);
++    wait_packets();
++    status();
++
++    foreach (opcodes[index]) begin
++      $display("phase: %s held across rst_qtr_n in each clk_fast cycle of a clk_qtr period, set 24 active, set 25 loaded",
++               names[index]);
++      for (int phase = 0; phase < 4; phase++)
++        for (int extra = 0; extra < 2; extra++) begin
++          // Load set 25 again. In the last cycle the next clk_qtr edge is inside the ready budget of the fall, so
++          // the word is offered during the load and that edge is its Q2, where ready was low before the fall too.
++          taken = load_edge;
++          command(OP_TAP_LOAD, 0, 25);
++          if (phase < 3) begin
++            wait_packets();
++            while (!is_qtr_edge(cycle)) @(tick);
++          end else begin
++            while (load_edge == taken) @(tick);
++            wait_until(load_edge + LOAD_DONE_EDGE - 4);
++          end
++          hold_across_reset(names[index], header_of(opcodes[index], 0, 0), phase, extra, 1'b0);
++          resume_after_reset();
++        end
++    end
++
++    $display("phase: ninth word of a TAP_WRITE held across rst_qtr_n in each clk_fast cycle of a clk_qtr period");
++    for (int phase = 0; phase < 4; phase++)
++      for (int extra = 0; extra < 2; extra++) begin
++        data = draw.store_word(1'b0);
++        queue_dropped(header_of(OP_TAP_WRITE, phase, 26), 1'b0);
++        for (int k = 0; k < 7; k++) queue_dropped(data[32 * k +: 32], 1'b0);
++        while (source_queue.size() > 0) @(tick);
++
++        // Raise the word after the fall in the last cycle. Held across that fall, it would sit on the next
++        // clk_qtr edge inside the ready budget, and the port is never busy in the middle of a packet.
++        hold_across_reset("TAP_WRITE word 9", data[32 * 7 +: 32], phase, extra, phase == 3);
++        resume_after_reset();
++        command(OP_TAP_READ, phase, 26);
++        wait_packets();
++      end
++
++    $display("phase: switch and TAP_WRITE after the resets");
++    load_and_switch(25);
++    wait_cycles(40);
++    tap_write(0, 26, draw.store_word(1'b0));
++    command(OP_TAP_READ, 0, 26);
++    status();
++  endtask
++
+   task automatic run_sync();
+     // Sequence of target phases that meets every counter value at every target phase once
+     int targets [17] = '{0, 0, 1, 0, 2, 0, 3, 1, 1, 2, 1, 3, 2, 2, 3, 3, 0};
+@@ -2203,6 +2413,61 @@
      reset_all(1'b1);
      read_set(56);
      status();
@@ -201,3 +387,19 @@
    endtask
  
    task automatic read_vectors();
+@@ -2350,7 +2615,14 @@
+       end
+       "reset_fast": run_reset_fast();
+       "reset_half": run_reset_half();
+-      "reset_qtr": run_reset_qtr();
++      "reset_qtr": begin
++        run_reset_qtr();
++        run_reset_qtr_word();
++      end
++      "reset_qtr_word": begin
++        power_up();
++        run_reset_qtr_word();
++      end
+       "sync": run_sync();
+       "squelch": run_squelch();
+       "taps": run_taps();

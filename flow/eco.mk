@@ -107,31 +107,33 @@ $(ECO_DIR)/%: export ECO_HOLD_TRUNK := $(ECO_HOLD_TRUNK)
 eco_openroad = timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) 2>&1 | tee $(ECO_LOGS)/$(2).log
 eco_python = timeout $(STAGE_TIMEOUT) $(OPENROAD) -python -exit -threads $(THREADS) $(1) 2>&1 | tee $(ECO_LOGS)/$(2).log
 
-## Status merge gates, mapped as release 1.0's synthesis maps
+## Status merge and handshake gates, mapped as release 1.0's synthesis maps
 
 $(ECO_DIR)/gates.stamp: FORCE | $(ECO_LOGS) $(ECO_REPORTS)
-	@$(STAMP) $@ $(ECO_MERGE_SOURCE) $(SCRIPTS_DIR)/eco_map.tcl $(ECO_SETTINGS)
+	@$(STAMP) $@ $(ECO_MERGE_SOURCE) $(ECO_HANDSHAKE_SOURCE) $(SCRIPTS_DIR)/eco_map.tcl $(ECO_SETTINGS)
 
-$(ECO_DIR)/gates.v: export ECO_LOGIC := $(ECO_MERGE_SOURCE)
-$(ECO_DIR)/gates.v: export ECO_MAP_LIB_FILES := $(call asap7_libs,SS,RVT)
-$(ECO_DIR)/gates.v: export ECO_MAP_OUT := $(ECO_DIR)/gates.v
-$(ECO_DIR)/gates.v: export ECO_MAP_REPORT := $(ECO_REPORTS)/gates_stat.txt
-$(ECO_DIR)/gates.v: export DONT_USE_CELLS := $(TOP_SYNTH_DONT_USE)
-$(ECO_DIR)/gates.v: export CLOCK_PERIOD_PS := $(TOP_CLOCK_PERIOD_PS)
-$(ECO_DIR)/gates.v: $(ECO_DIR)/gates.stamp
+$(ECO_DIR)/gates.v $(ECO_DIR)/handshake.v: export ECO_MAP_LIB_FILES := $(call asap7_libs,SS,RVT)
+$(ECO_DIR)/gates.v $(ECO_DIR)/handshake.v: export DONT_USE_CELLS := $(TOP_SYNTH_DONT_USE)
+$(ECO_DIR)/gates.v $(ECO_DIR)/handshake.v: export CLOCK_PERIOD_PS := $(TOP_CLOCK_PERIOD_PS)
+$(ECO_DIR)/gates.v $(ECO_DIR)/handshake.v &: $(ECO_DIR)/gates.stamp
 	@echo "== txeq_eco: status merge gates"
-	$(YOSYS) -q -l $(ECO_LOGS)/2_gates.log -c $(SCRIPTS_DIR)/eco_map.tcl
+	ECO_LOGIC=$(ECO_MERGE_SOURCE) ECO_LOGIC_TOP=txeq_eco_status_merge ECO_MAP_OUT=$(ECO_DIR)/gates.v \
+	  ECO_MAP_REPORT=$(ECO_REPORTS)/gates_stat.txt $(YOSYS) -q -l $(ECO_LOGS)/2_gates.log -c $(SCRIPTS_DIR)/eco_map.tcl
+	@echo "== txeq_eco: handshake gates"
+	ECO_LOGIC=$(ECO_HANDSHAKE_SOURCE) ECO_LOGIC_TOP=txeq_eco_handshake_gate ECO_MAP_OUT=$(ECO_DIR)/handshake.v \
+	  ECO_MAP_REPORT=$(ECO_REPORTS)/handshake_stat.txt $(YOSYS) -q -l $(ECO_LOGS)/2_handshake.log -c $(SCRIPTS_DIR)/eco_map.tcl
 
 ## New logic, placed beside the response register, with the touched nets routed globally
 
 # Release 1.0's routed top is read, never made here, so that make eco can't start release 1.0's flow.
-$(ECO_DIR)/inserted.stamp: $(ECO_DIR)/gates.v $(ECO_DIR)/synth.v FORCE
-	@$(STAMP) $@ $(ECO_START) $(ECO_START_SYNTH_LOG) $(ECO_DIR)/gates.v $(ECO_DIR)/synth.v \
+$(ECO_DIR)/inserted.stamp: $(ECO_DIR)/gates.v $(ECO_DIR)/handshake.v $(ECO_DIR)/synth.v FORCE
+	@$(STAMP) $@ $(ECO_START) $(ECO_START_SYNTH_LOG) $(ECO_DIR)/gates.v $(ECO_DIR)/handshake.v $(ECO_DIR)/synth.v \
 	  $(SCRIPTS_DIR)/eco_insert.py $(ECO_SETTINGS)
 
 $(ECO_DIR)/inserted.odb: export ECO_START_ODB := $(ECO_START)
 $(ECO_DIR)/inserted.odb: export ECO_INSERTED_ODB := $(ECO_DIR)/inserted.odb
 $(ECO_DIR)/inserted.odb: export ECO_GATES := $(ECO_DIR)/gates.v
+$(ECO_DIR)/inserted.odb: export ECO_HANDSHAKE_GATES := $(ECO_DIR)/handshake.v
 $(ECO_DIR)/inserted.odb: export ECO_REFERENCE := $(ECO_DIR)/synth.v
 $(ECO_DIR)/inserted.odb: export ECO_START_SYNTH_LOG := $(ECO_START_SYNTH_LOG)
 $(ECO_DIR)/inserted.odb: export ECO_FLOP_CELL := $(ECO_FLOP_CELL)
@@ -296,8 +298,11 @@ ECO_SIMS_DIR := build/sims_eco
 .PHONY: signoff-eco signoff-eco-top flat-timing-eco idle-ratio-eco level-figures-eco
 .PHONY: sim-scan-lane-eco sim-scan-top-eco sim-reset-eco
 
+# A release run writes its figures to runs/signoff.csv with SIGNOFF_ECO_RECORD=--record
+SIGNOFF_ECO_RECORD ?=
+
 signoff-eco-top:
-	$(SIGNOFF) run signoff/txeq_eco.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/txeq_eco.toml -j $(THREADS) $(SIGNOFF_ECO_RECORD)
 
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(ECO_SIGNOFF_DIR) FLAT_DIR=$(ECO_FLAT_DIR)

@@ -1,4 +1,5 @@
-# Top level sign-off of release 1.1, the malformed-packet count made as an ECO on release 1.0's routed top
+# Top level sign-off of release 1.2, the malformed-packet count and the packet port's handshake under the
+# quarter-rate reset, made as one ECO on release 1.0's routed top
 include = ["signoff/txeq.limits.toml", "signoff/txeq.sources.toml", "signoff/txeq.common.toml"]
 name = "txeq_eco"
 design = "designs/txeq_eco.json"
@@ -27,7 +28,7 @@ to_ns = "${power_run}_end_ns"
 start = "build/txeq/eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.1 is a functional ECO on release 1.0's signed-off layout, whose lanes, floorplan and clock tree it keeps"
+reason = "release 1.2 is a functional ECO on release 1.0's signed-off layout, whose lanes, floorplan and clock tree it keeps"
 
 # Gate probe build of the patched testbench, as for release 1.0's top
 # It counts in the coverage and mutant checks of an ordinary run, and a --release run leaves it out.
@@ -38,14 +39,14 @@ defines = ["TXEQ_GATE_PROBES"]
 plusargs = ["+test=idle", "+test=squelch", "+test=reset_fast", "+test=reset_half", "+test=reset_qtr", "+test=taps",
             "+test=capture", "+test=packets"]
 
-# The ECO's own targets on the frozen figures, from the ECO's own lists (build/txeq_eco/reports/eco_changes.txt,
-# written by flow/scripts/eco_lists.py against release 1.0's routed top): 81 cells of the count and the status
-# merge and 4 hold buffers of the repair before the route, no start cell moved, and the 361 nets whose wires
-# sign-off finds changed, the clock trunk's among them. The ECO's list gives 358 nets, since it sees no patch
-# rectangle, and three nets changed only in a patch (runs/release_1_1_eco.rst).
+# The ECO's budget on the frozen figures, set before its run
+# The insertion adds 86 cells (4 of the handshake gate, 6 count flops and 76 gates of the count and the status
+# merge), and the repairs may add up to 14 hold buffers. No start cell moves. Release 1.1's count changed 361
+# nets with the trunk routed again and 360 with it held, and the handshake gate touches 9 nets more, so 420
+# leaves room for the neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 85
+max = 100
 
 [[goal]]
 figure = "cells_moved"
@@ -53,4 +54,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 361
+max = 420

@@ -1,4 +1,4 @@
-# Release 1.1 ECO: malformed-packet count on the routed top
+# Release 1.2 ECO: packet port handshake and malformed-packet count on the routed top
 
 import os
 import re
@@ -11,6 +11,7 @@ env = os.environ
 start_odb = env["ECO_START_ODB"]
 out_odb = env["ECO_INSERTED_ODB"]
 gates_file = env["ECO_GATES"]
+handshake_file = env["ECO_HANDSHAKE_GATES"]
 reference_file = env["ECO_REFERENCE"]
 synth_log = env["ECO_START_SYNTH_LOG"]
 flop_master_name = env["ECO_FLOP_CELL"]
@@ -67,6 +68,114 @@ def port_data_net(port):
     return net
 
 
+def find_register(name):
+    """The one register named as synthesis names it, inside a kept wrapper too (a/b or a.b)."""
+    found = [inst for inst in block.getInsts() if inst.getName().replace("/", ".").startswith(escaped(name) + "$")]
+    if len(found) != 1:
+        fail(f"{len(found)} registers named {name}")
+    return found[0]
+
+
+def read_gates(path):
+    """The cells and aliases of one mapped gate file."""
+    with open(path) as handle:
+        text = handle.read()
+    body = text[text.index(");", text.index("module")) + 2:text.index("endmodule")]
+    aliases = dict(re.findall(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", body))
+    cells = re.findall(r"(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\((.*?)\);", body, re.S)
+    if not cells:
+        fail(f"no cells in {path}")
+    return cells, aliases
+
+
+def create_gates(path, inputs, outputs, name_prefix, location):
+    """Create the cells of a mapped gate file on the given port nets, and return them."""
+    cells, aliases = read_gates(path)
+    ports = dict(inputs)
+    ports.update(outputs)
+    internal = {}
+    for left, right in aliases.items():
+        if left in outputs and right in ports:
+            fail(f"{left} is wired straight to {right} in {path}, which the script does not handle")
+
+    def gate_net(signal):
+        signal = aliases.get(signal.strip(), signal.strip())
+        if signal in ports:
+            return ports[signal]
+        if re.fullmatch(r"[\w\[\]]+", signal) is None:
+            fail(f"gate signal {signal} is not a net")
+        if signal not in internal:
+            internal[signal] = odb.dbNet.create(block, f"{name_prefix}{len(internal)}")
+        return internal[signal]
+
+    created = []
+    for number, (master_name, _, pins) in enumerate(cells):
+        master = db.findMaster(master_name)
+        if master is None:
+            fail(f"no master {master_name}")
+        inst = odb.dbInst.create(block, master, f"{name_prefix}gate_{number}")
+        inst.setLocation(*location)
+        inst.setPlacementStatus("PLACED")
+        for pin, signal in re.findall(r"\.(\w+)\(([^()]*)\)", pins):
+            iterm = inst.findITerm(pin)
+            if iterm is None:
+                fail(f"{master_name} has no pin {pin}")
+            iterm.connect(gate_net(signal))
+        created.append(inst)
+
+    # Check that every output and inner net has one driver
+    for name, net in list(outputs.items()) + [(f"internal {key}", net) for key, net in internal.items()]:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            fail(f"{name} ({net.getName()}) has {len(drivers)} drivers")
+    return created
+
+
+def check_inputs_used(inputs, cells):
+    for name, net in inputs.items():
+        if not any(iterm.isInputSignal() and iterm.getInst() in cells for iterm in net.getITerms()):
+            fail(f"input {name} ({net.getName()}) feeds no new gate")
+
+
+def centre_of(insts):
+    xs = [inst.getLocation()[0] for inst in insts]
+    ys = [inst.getLocation()[1] for inst in insts]
+    return sum(xs) // len(xs), sum(ys) // len(ys)
+
+
+# Gate the port's valid and response ready with the quarter-rate reset's three forms
+# Every load of either input moves behind the gate, so that the port takes a word or advances a response
+# only on a handshake that the pins show, which the same three forms force low. Synthesis names the
+# synchronizer's last stage and the clk_qtr reset register after the outputs that they drive.
+reset_async = find_register("u_reset_control.u_sync_qtr.rst_no")
+reset_fast = find_register("u_reset_control.qtr_stage_q[1]")
+reset_register = find_register("qtr_reset")
+handshake_inputs = {
+    "valid": port_data_net("pkt_in_valid_i"),
+    "out_ready": port_data_net("pkt_out_ready_i"),
+    "reset_async": pin_net(reset_async, "QN"),
+    "reset_fast": pin_net(reset_fast, "QN"),
+    "reset_n": pin_net(reset_register, "QN"),
+}
+moved = {}
+for name in ("valid", "out_ready"):
+    moved[name] = [iterm for iterm in handshake_inputs[name].getITerms() if iterm.isInputSignal()]
+    if not moved[name]:
+        fail(f"{name} has no load")
+handshake_prefix = "eco_handshake_"
+handshake_outputs = {name: odb.dbNet.create(block, f"{handshake_prefix}{name}_taken") for name in ("valid", "out_ready")}
+loads = [iterm.getInst() for name in moved for iterm in moved[name]]
+handshake_centre = centre_of(loads + [reset_async, reset_fast, reset_register])
+handshake_cells = create_gates(handshake_file, handshake_inputs,
+                               {f"{name}_taken": net for name, net in handshake_outputs.items()}, handshake_prefix,
+                               handshake_centre)
+check_inputs_used(handshake_inputs, handshake_cells)
+for name, iterms in moved.items():
+    for iterm in iterms:
+        iterm.disconnect()
+        iterm.connect(handshake_outputs[name])
+    print(f"eco_insert: {len(iterms)} loads of {handshake_inputs[name].getName()} moved behind the handshake gate")
+
 # Read the packet port's state encoding from the synthesis log of release 1.0
 # Synthesis recodes state_q one-hot; each line maps a state code to the bit that holds it.
 with open(synth_log) as handle:
@@ -90,7 +199,7 @@ inputs = {
     "header_n": pin_net(state[header_bit], "QN"),
     "collect_n": pin_net(state[collect_bit], "QN"),
     "ready_n": pin_net(ready, "QN"),
-    "valid": port_data_net("pkt_in_valid_i"),
+    "valid": handshake_outputs["valid"],
     "last": port_data_net("pkt_in_last_i"),
 }
 for bit in range(4):
@@ -139,53 +248,9 @@ for bit, flop in enumerate(response):
     flop.findITerm("D").connect(net)
     outputs[f"response_status_d[{bit}]"] = net
 
-# Read the mapped gates
-with open(gates_file) as handle:
-    text = handle.read()
-body = text[text.index(");", text.index("module")) + 2:text.index("endmodule")]
-aliases = {}
-for left, right in re.findall(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", body):
-    aliases[left] = right
-cells = re.findall(r"(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\((.*?)\);", body, re.S)
-if not cells:
-    fail(f"no cells in {gates_file}")
-ports = dict(inputs)
-ports.update(outputs)
-internal = {}
-
-
-def gate_net(signal):
-    signal = signal.strip()
-    signal = aliases.get(signal, signal)
-    if signal in ports:
-        return ports[signal]
-    if re.fullmatch(r"[\w\[\]]+", signal) is None:
-        fail(f"gate signal {signal} is not a net")
-    if signal not in internal:
-        internal[signal] = odb.dbNet.create(block, f"{prefix}{len(internal)}")
-    return internal[signal]
-
-
-# Check that each output alias drives its port from a gate
-for left, right in aliases.items():
-    if left in outputs and right in ports:
-        fail(f"{left} is wired straight to {right}, which the script does not handle")
-
-# Create the gates
-added = list(flops)
-for number, (master_name, _, pins) in enumerate(cells):
-    master = db.findMaster(master_name)
-    if master is None:
-        fail(f"no master {master_name}")
-    inst = odb.dbInst.create(block, master, f"{prefix}gate_{number}")
-    inst.setLocation(*centre)
-    inst.setPlacementStatus("PLACED")
-    for pin, signal in re.findall(r"\.(\w+)\(([^()]*)\)", pins):
-        iterm = inst.findITerm(pin)
-        if iterm is None:
-            fail(f"{master_name} has no pin {pin}")
-        iterm.connect(gate_net(aliases.get(signal.strip(), signal.strip())))
-    added.append(inst)
+# Create the status merge gates
+added = list(handshake_cells) + flops
+added += create_gates(gates_file, inputs, outputs, prefix, centre)
 
 # Copy the count's next-state logic from the reference netlist
 # The cone of each count register's D is taken back to registers and ports, which keep their names from
@@ -231,9 +296,21 @@ count_d = {}
 for name, bit in registers:
     count_d[int(bit)] = reference_cells["\\" + name][1]["D"]
     trace(count_d[int(bit)])
+
+
+def wrapper_output_net(signal):
+    """The net of a kept wrapper's output, such as a reset synchronizer's, under its name in the reference."""
+    net = block.findNet(escaped(signal.lstrip("\\")))
+    if net is None or len([iterm for iterm in net.getITerms() if iterm.isOutputSignal()]) != 1:
+        fail(f"{signal} is neither a port nor a driven net")
+    return net
+
+
 copied = {}
 for signal, (name, pin) in leaves.items():
-    if name == "port":
+    if name == "port" and block.findBTerm(signal) is None:
+        copied[signal] = wrapper_output_net(signal)
+    elif name == "port":
         copied[signal] = port_data_net(signal)
     elif "malformed_count_q" in name:
         copied[signal] = inputs[f"count_n[{name.split('[')[1][0]}]"]
@@ -254,16 +331,11 @@ for number, name in enumerate(cone):
     added.append(inst)
 for bit, flop in enumerate(flops):
     flop.findITerm("D").connect(copied[count_d[bit]])
-print(f"eco_insert: count logic of {len(cone)} gates copied from the reference, leaves {sorted(set(n for n, _ in leaves.values()))}")
 
-# Check every port of the gates is used and every new net has a driver
-for name, net in list(outputs.items()) + [(f"internal {key}", net) for key, net in internal.items()]:
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    if len(drivers) != 1:
-        fail(f"{name} ({net.getName()}) has {len(drivers)} drivers")
-for name, net in inputs.items():
-    if not any(iterm.isInputSignal() and iterm.getInst() in added for iterm in net.getITerms()):
-        fail(f"input {name} ({net.getName()}) feeds no new gate")
+# Check that every input of the merge feeds the merge or the count
+# The merge reads no word index, since a STATUS is never the last word of a TAP_WRITE, and the count does.
+check_inputs_used(inputs, added)
+print(f"eco_insert: count logic of {len(cone)} gates copied from the reference, leaves {sorted(set(n for n, _ in leaves.values()))}")
 
 # Stitch the count into framing_error_q's chain, right after it
 # The scan flops have only QN, so each new flop inverts the chain as every other flop does.
@@ -291,8 +363,17 @@ for inst in start_cells:
     inst.setPlacementStatus("PLACED")
 design.evalTclString("global_connect")
 dbu = block.getDbUnitsPerMicron()
-distances = [max(abs(inst.getLocation()[0] - centre[0]), abs(inst.getLocation()[1] - centre[1])) / dbu for inst in added]
-print(f"eco_insert: new cells placed within {max(distances):.1f} um of the response register's status bits")
+
+
+def distance(inst, point):
+    return max(abs(inst.getLocation()[0] - point[0]), abs(inst.getLocation()[1] - point[1])) / dbu
+
+
+count_cells = [inst for inst in added if inst not in handshake_cells]
+print(f"eco_insert: count cells placed within {max(distance(inst, centre) for inst in count_cells):.1f} um "
+      "of the response register's status bits")
+print(f"eco_insert: handshake cells placed within {max(distance(inst, handshake_centre) for inst in handshake_cells):.1f} um "
+      "of the centre of their loads and reset registers")
 
 # List the ECO's cells and nets
 with open(f"{report_dir}/eco_cells.txt", "w") as handle:

@@ -5,9 +5,10 @@ yosys -import
 foreach lib $::env(ECO_MAP_LIB_FILES) {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
-read_slang --top txeq_eco_status_merge $::env(ECO_LOGIC)
-hierarchy -check -top txeq_eco_status_merge
-synth -top txeq_eco_status_merge -flatten -noabc
+set logic_top $::env(ECO_LOGIC_TOP)
+read_slang --top $logic_top $::env(ECO_LOGIC)
+hierarchy -check -top $logic_top
+synth -top $logic_top -flatten -noabc
 
 # Map the logic with the top's bars, for delay at the clock period
 set dont_use {}
