@@ -76,6 +76,16 @@ def find_register(name):
     return found[0]
 
 
+def new_cell(master_name, name, location):
+    master = db.findMaster(master_name)
+    if master is None:
+        fail(f"no master {master_name}")
+    inst = odb.dbInst.create(block, master, name)
+    inst.setLocation(*location)
+    inst.setPlacementStatus("PLACED")
+    return inst
+
+
 def read_gates(path):
     """The cells and aliases of one mapped gate file."""
     with open(path) as handle:
@@ -110,12 +120,7 @@ def create_gates(path, inputs, outputs, name_prefix, location):
 
     created = []
     for number, (master_name, _, pins) in enumerate(cells):
-        master = db.findMaster(master_name)
-        if master is None:
-            fail(f"no master {master_name}")
-        inst = odb.dbInst.create(block, master, f"{name_prefix}gate_{number}")
-        inst.setLocation(*location)
-        inst.setPlacementStatus("PLACED")
+        inst = new_cell(master_name, f"{name_prefix}gate_{number}", location)
         for pin, signal in re.findall(r"\.(\w+)\(([^()]*)\)", pins):
             iterm = inst.findITerm(pin)
             if iterm is None:
@@ -215,9 +220,6 @@ reference = reference[:reference.index("endmodule")]
 registers = sorted(set(re.findall(r"\\(u_packet_port\.malformed_count_q\[(\d)\]\S*)", reference)), key=lambda r: int(r[1]))
 if [int(bit) for _, bit in registers] != list(range(6)):
     fail(f"the reference netlist has no six malformed_count_q registers: {registers}")
-flop_master = db.findMaster(flop_master_name)
-if flop_master is None:
-    fail(f"no master {flop_master_name}")
 
 # Place new cells beside the response register's status bits
 xs = [inst.getLocation()[0] for inst in response]
@@ -229,9 +231,7 @@ centre = (sum(xs) // len(xs), sum(ys) // len(ys))
 framing = find_inst("u_packet_port.framing_error_q$_SDFFE_PP0P_")
 flops = []
 for name, bit in registers:
-    flop = odb.dbInst.create(block, flop_master, escaped(name))
-    flop.setLocation(*centre)
-    flop.setPlacementStatus("PLACED")
+    flop = new_cell(flop_master_name, escaped(name), centre)
     flop.findITerm("CLK").connect(pin_net(framing, "CLK"))
     flop.findITerm("SE").connect(pin_net(framing, "SE"))
     net = odb.dbNet.create(block, f"{prefix}count_n_{bit}")
@@ -318,12 +318,7 @@ for signal, (name, pin) in leaves.items():
         copied[signal] = pin_net(find_inst(escaped(name[1:])), pin)
 for number, name in enumerate(cone):
     master_name, connections = reference_cells[name]
-    master = db.findMaster(master_name)
-    if master is None:
-        fail(f"no master {master_name}")
-    inst = odb.dbInst.create(block, master, f"{prefix}next_{number}")
-    inst.setLocation(*centre)
-    inst.setPlacementStatus("PLACED")
+    inst = new_cell(master_name, f"{prefix}next_{number}", centre)
     for pin, signal in connections.items():
         if signal not in copied:
             copied[signal] = odb.dbNet.create(block, f"{prefix}next_net_{len(copied)}")
