@@ -809,6 +809,13 @@ Release 1.1 adds the malformed packet count in bits ``[27:22]`` of the ``STATUS`
 
 The change was made as an ECO on release 1.0's routed top. The lanes, the floorplan and the clock tree are kept, and every cell of release 1.0 keeps its place. The six count registers are stitched into chain 33 right after ``u_packet_port.framing_error_q``, so that chain is six stages longer than in release 1.0. Take each chain's length and polarity from the chain report of the release that you integrate.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's count and changes the packet port under a reset of the quarter-rate domain. From the asynchronous assertion of ``rst_qtr_n`` the port takes a word or advances a response only on a handshake that the pins show, so a word held on the packet pins across the assertion is never taken on an edge at which ``pkt_in_ready_o`` is low. Release 1.1 can take and execute such a word on the first ``clk_qtr`` edges after the fall. Every other bit, command, latency and port timing is that of release 1.1, and so are the ports, the pin places, the outline and the scan chains.
+
+The change is made in the same ECO as the count, on release 1.0's routed top. Four cells in front of the port's valid and response ready are added, and the clock trunk keeps release 1.0's wires.
+
 What remains for the integrator
 -------------------------------
 

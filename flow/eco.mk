@@ -298,11 +298,12 @@ ECO_SIMS_DIR := build/sims_eco
 .PHONY: signoff-eco signoff-eco-top flat-timing-eco idle-ratio-eco level-figures-eco
 .PHONY: sim-scan-lane-eco sim-scan-top-eco sim-reset-eco
 
-# A release run writes its figures to runs/signoff.csv with SIGNOFF_ECO_RECORD=--record
-SIGNOFF_ECO_RECORD ?=
+# A release run applies the release bars and writes its figures to runs/signoff.csv, with
+# SIGNOFF_ECO_FLAGS="--release --record"
+SIGNOFF_ECO_FLAGS ?=
 
 signoff-eco-top:
-	$(SIGNOFF) run signoff/txeq_eco.toml -j $(THREADS) $(SIGNOFF_ECO_RECORD)
+	$(SIGNOFF) run signoff/txeq_eco.toml -j $(THREADS) $(SIGNOFF_ECO_FLAGS)
 
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(ECO_SIGNOFF_DIR) FLAT_DIR=$(ECO_FLAT_DIR)

@@ -6,10 +6,11 @@ Findlay-TXEQ is the AMUX DAC precompensation block of a coherent optical transmi
 
 The routed top of release 1.1's ECO (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq_eco/final.odb` of run release_1_1, with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`, and release 1.0's top in `doc/images/txeq_routed_1_0.png`.
 
-There are two releases:
+There are three releases:
 
-- Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels, and every own script passed. `signoff run --release` then passed at both levels, and the hand-off views were collected and checked (`runs/release_1_0.rst`). `make signoff` still builds release 1.0 from the frozen RTL and scripts: from a clean clone of commit c9e5436, which holds release 1.1's work, it ran in one go in 5,814 s on 10 threads on a new build machine (run release_1_0_check), with SIGNOFF PASS at both levels, every own script passing, every timing, clock and level figure as in run release_1_0 and the same routed pictures; only the top's power (113.17 mW) and the idle ratio (5.16%) move, with the lane's full load now from its own bench (`runs/release_1_0_check.rst`).
-- Release 1.1 is commit 19a1aa0, and it is signed off. It adds the malformed packet count in bits `[27:22]` of the `STATUS` word, and changes nothing else at the ports. It is made as an ECO on release 1.0's routed top: the RTL and testbench change are patches in `eco/`, and `make eco` applies the change to release 1.0's routed database before fill, with the lanes, the floorplan and every start cell kept. One `make signoff-eco THREADS=10` from a clean clone of that commit (run release_1_1) ran in one go in 9,577 s: it built release 1.0 again, made the ECO (85 cells added, 4 of them hold buffers, 1 start cell resized in place, none moved, 361 nets with changed wires in sign-off's `[frozen]` figure), gave SIGNOFF PASS for `txeq_lane` and `txeq_eco`, and every own script passed on the ECO's layout. `signoff run --release` then passed for `txeq_eco` and for the lane at the default draw and with `--seed 2`, and the hand-off views were collected and checked (`runs/release_1_1.rst`, with the ECO itself in `runs/release_1_1_eco.rst`). The ECO routes the clock trunk again, as release 1.0's ECO did (see Open items).
+- Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels, and every own script passed. `signoff run --release` then passed at both levels, and the hand-off views were collected and checked (`runs/release_1_0.rst`). `make signoff` still builds release 1.0 from the frozen RTL and scripts: from a clean clone of commit c9e5436 it ran in one go in 5,814 s on 10 threads (run release_1_0_check), with SIGNOFF PASS at both levels, every own script passing, every timing, clock and level figure as in run release_1_0 and the same routed pictures; only the top's power (113.17 mW) and the idle ratio (5.16%) move, with the lane's full load now from its own bench (`runs/release_1_0_check.rst`).
+- Release 1.1 is commit 19a1aa0, and it is signed off. It adds the malformed packet count in bits `[27:22]` of the `STATUS` word, made as an ECO on release 1.0's routed top. One `make signoff-eco THREADS=10` from a clean clone of that commit (run release_1_1) ran in one go in 9,577 s with SIGNOFF PASS for `txeq_lane` and `txeq_eco`, and `signoff run --release` passed at both levels (`runs/release_1_1.rst`, with the ECO itself in `runs/release_1_1_eco.rst`). Release 1.1's ECO patches and scripts, in the form that builds release 1.1, run with `make signoff-eco` at commit 8a1fc2d; later commits build release 1.2 with the same target.
+- Release 1.2 is commit @@COMMIT@@, and it is signed off. It keeps release 1.1's count, and the packet port takes a word or advances a response only on a handshake that the pins show, from the asynchronous assertion of `rst_qtr_n` until the port's own reset has acted, so a word held on the packet pins across that assertion is never taken on an edge at which `pkt_in_ready_o` is low. Nothing else changes at the ports. Both changes are made as one ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and `make eco` applies them to release 1.0's routed database before fill, with the lanes, the floorplan, every start cell and the clock trunk's wires kept. Run release_1_2 ran `make signoff-eco THREADS=10` in a clean clone of that commit: @@RUNSUMMARY@@ (`runs/release_1_2.rst`).
 
 ## Targets and results
 
