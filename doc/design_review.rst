@@ -102,7 +102,7 @@ Review of release 1.1
      - ``check_placement`` in the ECO's insertion and repair logs. Sign-off's placement and DRC checks, and ``[frozen]`` placement with no start cell moved.
    * - An ECO route of the touched nets stops on the kept clock trunk (DRT-0206), as release 1.0's did, and routing the trunk again moves every sink, while release 1.0 keeps 2 ps of hold at FF and 3.3 ps of ``scan_clk`` skew margin.
      - serious
-     - The router reads a kept wire back at each layer's default width, since it skips the per-path rule that gives the trunk three widths on M6 and M7. Two ECO routes that held the trunk as special wires with its exact shapes routed clean with the trunk kept, but the router aborted on leaving both times and wrote no database: pin access skips a special net's pins, which keep the access points read from the database after they are freed, and the router's writer writes through them. ``ECO_HOLD_TRUNK=2`` clears those access points and detaches the trunk's own wire for the route; run eco_1_1_held made the ECO so with all nine trunk wires unchanged and release 1.0's flat skews, but has had no whole sign-off run. The release run routes the trunk again with the touched nets (``ECO_HOLD_TRUNK=0``), as release 1.0's ECO does, and every clock figure is measured again on its layout; this stays an open item. A full reroute counts as a failure of the ECO.
+     - The router reads a kept wire back at each layer's default width, since it skips the per-path rule that gives the trunk three widths on M6 and M7. Two ECO routes that held the trunk as special wires with its exact shapes routed clean with the trunk kept, but the router aborted on leaving both times and wrote no database: pin access skips a special net's pins, which keep the access points read from the database after they are freed, and the router's writer writes through them. ``ECO_HOLD_TRUNK=2`` clears those access points and detaches the trunk's own wire for the route, and the ECO holds the trunk so by default. A full reroute counts as a failure of the ECO.
      - ECO route log. Sign-off's ``[frozen]`` figure ``nets_rerouted``, and flat skew and hold on the ECO's layout.
    * - A new 90 um net from the counter to the response register passes the repair at 270 ps of slew on estimated wires and signs off at 348 ps against 320 ps, because nothing repairs it after the route.
      - serious

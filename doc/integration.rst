@@ -812,9 +812,9 @@ The change was made as an ECO on release 1.0's routed top. The lanes, the floorp
 Release 1.2
 -----------
 
-Release 1.2 keeps release 1.1's count and changes the packet port under a reset of the quarter-rate domain. From the asynchronous assertion of ``rst_qtr_n`` the port takes a word or advances a response only on a handshake that the pins show, so a word held on the packet pins across the assertion is never taken on an edge at which ``pkt_in_ready_o`` is low. Release 1.1 can take and execute such a word on the first ``clk_qtr`` edges after the fall. Every other bit, command, latency and port timing is that of release 1.1, and so are the ports, the pin places, the outline and the scan chains.
+Release 1.2 is not signed off yet. It keeps release 1.1's count and changes the packet port under a reset of the quarter-rate domain. From the asynchronous assertion of ``rst_qtr_n`` the port takes a word or advances a response only on a handshake that the pins show, so a word held on the packet pins across the assertion is never taken on an edge at which ``pkt_in_ready_o`` is low. Release 1.1 can take and execute such a word on the first ``clk_qtr`` edges after the fall. Every other bit, command, latency and port timing is that of release 1.1, and so are the ports, the pin places, the outline and the scan chains.
 
-The change is made in the same ECO as the count, on release 1.0's routed top. Four cells in front of the port's valid and response ready are added, and the clock trunk keeps release 1.0's wires.
+The change is made in the same ECO as the count, on release 1.0's routed top. Four cells are added in front of the port's valid and response ready, and the ECO's routes hold the clock trunk, so that it keeps release 1.0's wires.
 
 What remains for the integrator
 -------------------------------

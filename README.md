@@ -10,7 +10,7 @@ There are three releases:
 
 - Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels, and every own script passed. `signoff run --release` then passed at both levels, and the hand-off views were collected and checked (`runs/release_1_0.rst`). `make signoff` still builds release 1.0 from the frozen RTL and scripts: from a clean clone of commit c9e5436 it ran in one go in 5,814 s on 10 threads (run release_1_0_check), with SIGNOFF PASS at both levels, every own script passing, every timing, clock and level figure as in run release_1_0 and the same routed pictures; only the top's power (113.17 mW) and the idle ratio (5.16%) move, with the lane's full load now from its own bench (`runs/release_1_0_check.rst`).
 - Release 1.1 is commit 19a1aa0, and it is signed off. It adds the malformed packet count in bits `[27:22]` of the `STATUS` word, made as an ECO on release 1.0's routed top. One `make signoff-eco THREADS=10` from a clean clone of that commit (run release_1_1) ran in one go in 9,577 s with SIGNOFF PASS for `txeq_lane` and `txeq_eco`, and `signoff run --release` passed at both levels (`runs/release_1_1.rst`, with the ECO itself in `runs/release_1_1_eco.rst`). Release 1.1's ECO patches and scripts, in the form that builds release 1.1, run with `make signoff-eco` at commit 8a1fc2d; later commits build release 1.2 with the same target.
-- Release 1.2 is commit @@COMMIT@@, and it is signed off. It keeps release 1.1's count, and the packet port takes a word or advances a response only on a handshake that the pins show, from the asynchronous assertion of `rst_qtr_n` until the port's own reset has acted, so a word held on the packet pins across that assertion is never taken on an edge at which `pkt_in_ready_o` is low. Nothing else changes at the ports. Both changes are made as one ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and `make eco` applies them to release 1.0's routed database before fill, with the lanes, the floorplan, every start cell and the clock trunk's wires kept. Run release_1_2 ran `make signoff-eco THREADS=10` in a clean clone of that commit: @@RUNSUMMARY@@ (`runs/release_1_2.rst`).
+- Release 1.2 is not signed off yet. It keeps release 1.1's count, and the packet port takes a word or advances a response only on a handshake that the pins show, from the asynchronous assertion of `rst_qtr_n` until the port's own reset has acted, so a word held on the packet pins across that assertion is never taken on an edge at which `pkt_in_ready_o` is low. Nothing else changes at the ports. Both changes are made as one ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and `make eco` applies them to release 1.0's routed database before fill, with the lanes, the floorplan, every start cell and the clock trunk's wires kept. The patched RTL and bench pass the function checks, but the release run, run release_1_2, did not end within the working time (`runs/release_1_2.rst`). Until a run signs it off, release 1.1 is the block to integrate.
 
 ## Targets and results
 
@@ -39,25 +39,27 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. `.ci/run` installs what it needs and calls it. On a clean clone of commit b7cadb0, with an empty environment and `CI_THREADS=5`, beside a 10-thread flow run, it passed in 1,007 s (17 minutes). A trial on commit 668d2f2 with `CI_THREADS=4`, beside run release_1_1, took 1,168 s and failed one step, the floorplan check's bad inputs, which expected the routing layer line of `flow/scripts/eco_route.py` at its old line number; commit 33c51d7 corrects the case, and that step then passed on its own. A trial on commit c9e5436, with an empty environment and `CI_THREADS=5`, passed in 1,070 s (run ci_c9e5436), and on commit 3e14858 with all 15 threads and nothing else on the machine in 695 s. The lane's workload test now runs 7,659 cycles, against 5,248 before.
+It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. The top's function checks run twice, on the frozen RTL and bench and on the copy that `eco/` patches. `.ci/run` installs what it needs and calls it. On a clean clone of commit b7cadb0, with an empty environment and `CI_THREADS=5`, beside a 10-thread flow run, it passed in 1,007 s (17 minutes). A trial on commit 668d2f2 with `CI_THREADS=4`, beside run release_1_1, took 1,168 s and failed one step, the floorplan check's bad inputs, which expected the routing layer line of `flow/scripts/eco_route.py` at its old line number; commit 33c51d7 corrects the case, and that step then passed on its own. A trial on commit c9e5436, with an empty environment and `CI_THREADS=5`, passed in 1,070 s (run ci_c9e5436), and on commit 3e14858 with all 15 threads and nothing else on the machine in 695 s. The lane's workload test now runs 7,659 cycles, against 5,248 before.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). From a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s; on the present build machine, from a clean clone of commit c9e5436 (run release_1_0_check), it ran in 5,814 s, with 3,348 s and 942 s for those two steps. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad eco-decode-check-bad`; every bad input failed as expected in run release_1_0_check (`runs/release_1_0_check.rst`). `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
 
-`make signoff-eco` builds release 1.1 from a clean checkout: release 1.0's flow of both levels, the lane's whole sign-off, the ECO on release 1.0's routed top before fill (`make eco`), the ECO's whole sign-off (`signoff/txeq_eco.toml`), and the same own scripts on the ECO's layout (`make flat-timing-eco idle-ratio-eco level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco`), ending with the decode proof below. It took 9,577 s on 10 threads in run release_1_1. `make handoff-eco RELEASE_RUN=NAME` collects the lane and release 1.1's top as `make handoff` does, and `make integration-figures-eco FIGURES_RUN=NAME` writes the integration notes' tables from release 1.1's runs. `make eco-hold-trial ECO_HOLD_TRUNK=1` routes 60 of the lane's nets with its clock root held in the form that aborts, and ends in the router's abort in about four minutes; with `ECO_HOLD_TRUNK=2` it routes them and writes its database.
+`make signoff-eco` builds release 1.2 from a clean checkout: release 1.0's flow of both levels, the lane's whole sign-off, the ECO on release 1.0's routed top before fill (`make eco`), the ECO's whole sign-off (`signoff/txeq_eco.toml`), and the same own scripts on the ECO's layout (`make flat-timing-eco idle-ratio-eco level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco`), ending with the decode proof below. `make signoff-eco SIGNOFF_ECO_FLAGS="--release --record"` makes the top's whole run a release run that also records its figures. At commit 8a1fc2d the same target builds release 1.1, which took 9,577 s on 10 threads in run release_1_1. `make handoff-eco RELEASE_RUN=NAME` collects the lane and the ECO's top as `make handoff` does, and `make integration-figures-eco FIGURES_RUN=NAME` writes the integration notes' tables from the ECO's runs. `make eco-hold-trial ECO_HOLD_TRUNK=1` routes 60 of the lane's nets with its clock root held in the form that aborts, and ends in the router's abort in about four minutes; with `ECO_HOLD_TRUNK=2` it routes them and writes its database.
 
-`make eco-decode-check` proves on the patched packet port that the malformed packet decode written from the interface document (`eco/malformed_decode.sv`) equals the port's `framing_error` pulse, and that the count follows it, by k-induction with SymbiYosys. It also reaches a tap write found malformed on its ninth word and a `STATUS` that reads two. `make eco-decode-check-bad` runs the same check on a decode that also reads the words dropped after a reset (`tests/cases/malformed_decode_bad.sv`) and passes only when the decode assertion fails.
+`make eco-decode-check` proves on the patched packet port that the malformed packet decode written from the interface document (`eco/malformed_decode.sv`, which takes a word on a handshake at the pins) equals the port's `framing_error` pulse, and that the count follows it, by k-induction with SymbiYosys. It also reaches a tap write found malformed on its ninth word and a `STATUS` that reads two. `make eco-decode-check-bad` runs the same check on a decode that also reads the words dropped after a reset (`tests/cases/malformed_decode_bad.sv`) and passes only when the decode assertion fails.
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`. `make help` lists the flow's main targets by level and stage. `build/` holds every generated file.
 
 ## Open items
 
-Release 1.1 is signed off (see above), and these items stay open with it:
+These items stay open:
 
-- The clock trunk is routed again by release 1.1's ECO with the touched nets (`ECO_HOLD_TRUNK := 0`), as release 1.0's ECO routed it. Of the nine trunk nets, eight came back with the same wires and only `u_clock_gen.clk_root` changed, and every clock figure was measured again on the ECO's layout (flat skews as release 1.0's to 0.1 ps). Three tries held the trunk. The first two routed clean and aborted as the router left, because the router writes back the stored access points of a special net's pins after it has freed them (`make eco-hold-trial` shows the abort on the lane in four minutes). The third, `ECO_HOLD_TRUNK=2`, clears those access points and detaches the trunk's own wire for the route. It made the ECO in run eco_1_1_held with all nine trunk wires unchanged and the same flat skews, and passed sign-off's clocks and slack checks (worst hold +8.4 ps, against +9.4 ps with the trunk routed again). Run eco_1_1_held_full then made that ECO again on release 1.0's build of run release_1_0_check and gave it the whole sign-off and every own script: SIGNOFF PASS for `txeq_eco` with `record` passing, worst hold +8.4 ps, `nets_rerouted` 360, and release 1.0's insertion delays and skews (`runs/trunk_held.rst`). It was not a clean one-go run, and a clean run with the hold as the default could not end within this release's working time, so the hold goes in as the default at the next change.
-- The first count decode, written by hand, failed equivalence and was replaced by the reference netlist's cone, the usual way to build a functional ECO. That decode was not kept, so its failure can't be shown. A decode written from the interface document alone is proven equal to the patched port's `framing_error` (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts (`runs/release_1_1_eco.rst`).
-- The ECO's own net list sees no patch rectangles, so it gives 358 nets with changed wires where sign-off's `[frozen]` figure, which the goal uses, gives 361. The three nets between them changed only in a patch, and the eight nets that the list counted before it sorted each wire's shapes were unchanged wires written back in another order.
+- Release 1.2 has no signed-off layout (see above).
+- The ECO now holds the clock trunk by default (`ECO_HOLD_TRUNK := 2`), so that all nine trunk wires keep release 1.0's shapes. Release 1.1's ECO routed the trunk again with the touched nets, and eight of the nine trunk nets came back with the same wires. Run eco_1_1_held_full made release 1.1's ECO with the trunk held and gave it the whole sign-off and every own script: SIGNOFF PASS for `txeq_eco` with `record` passing, worst hold +8.4 ps, `nets_rerouted` 360, and release 1.0's insertion delays and skews (`runs/trunk_held.rst`). Holding the trunk needs the router's stored access points of the trunk's pins to be cleared, since the router writes through them as it leaves (`make eco-hold-trial` shows the abort on the lane in four minutes).
+- The first count decode of release 1.1, written by hand, failed equivalence and was replaced by the reference netlist's cone, the usual way to build a functional ECO. That decode was not kept, so its failure can't be shown. A decode written from the interface document alone is proven equal to the patched port's `framing_error`, with the handshake read at the pins (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts.
+- The ECO's own net list sees no patch rectangles, so it can give fewer nets with changed wires than sign-off's `[frozen]` figure, which the goal uses (358 against 361 in run release_1_1).
+- Three sentences that the specification and the interface take as given hold in the usual case only. The first divided edge falls on the fourth `clk_fast` edge after the first reset pin rises, which is the last one only when the three pins are released together. Words are taken again after `rst_half_n` on the second `clk_half` edge at or after the fifth `clk_fast` edge after the pin rises, which the stated seventh edge matches unless a re-phase lengthens that `clk_half` period. A `CAPTURE_READ` taken in the first five or six `clk_fast` cycles of a reset of the half domain while capture was armed is refused, where the collisions table says that it returns the stored entry; the bench reads only 16 cycles into that reset.
 
-`signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_1. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs.
+`signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_1, and the lane passed its `--release` runs again at the default draw and with `--seed 2` in run release_1_2. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs.
 
 Weaknesses that stay, each with its reason:
 
@@ -66,6 +68,9 @@ Weaknesses that stay, each with its reason:
 - The clock tree stage's shift session adds 1,194 hold buffers for a worst miss of 16.8 ps, and `scan_clk` skew in shift is 96.7 ps of its 100 ps.
 - The lanes' registers sit 43.0 ps after the top's `clk_fast` registers on average (42.9 ps in release 1.0). The parts of that offset and why it stays are in `runs/top_closure.rst`.
 - The lane's full load is measured on the lane bench's own random windows with one drawn traffic set (6.3819 mW). On the eight sets that the top's workload gives its lanes the same phase reads 6.00 to 6.53 mW, so the idle ratio counts a typical lane, not the most loaded one.
+
+- The test `reset_qtr_word` lets `rst_qtr_n` fall 3/8 of a `clk_fast` period into each cycle of the `clk_qtr` period, not at every offset. A fall in the last cycle leaves the next `clk_qtr` edge inside the ready pin's 1,600 ps budget, where either outcome is allowed, so there the `TAP_SWITCH` and `CAPTURE_ARM` are held while a load keeps ready low before the fall, and the ninth `TAP_WRITE` word is raised just after the fall. Since the set fields of `STATUS` read 0 after a quarter-rate reset, a wrong switch is caught from the outputs, not from `STATUS`.
+- The port's response no longer advances while `pkt_out_valid_o` is forced low, but no test shows the difference, since the port's reset drops the response anyway and the interface leaves `pkt_out_data_o` free while `pkt_out_valid_o` is low. A mutant that takes the block off the response's ready would only move `pkt_out_data_o` for up to two `clk_qtr` edges while the valid pin is low.
 
 Known weaknesses of the bench, from its mutant runs at the default draw and with `--seed 2` (run bench_mutants), each survivor with its reason:
 
@@ -86,7 +91,7 @@ The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) 
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model and the vector generator |
 | `tests/cases/` | vectors and bad inputs written by the project |
-| `eco/` | release 1.1's RTL and testbench patches, its status merge and the decode proof |
+| `eco/` | the ECO's RTL and testbench patches, its status merge and handshake gate, and the decode proof |
 | `constraints/` | constraints of each level for the flow and for the two sign-off modes |
 | `flow/` | the OpenROAD flow under make, by level and stage |
 | `scripts/` | the project's own checks and simulations |
