@@ -36,3 +36,7 @@ release_1_0_check,c9e5436,both,make signoff from a clean clone on 10 threads on 
 ci_c9e5436,c9e5436,both,.ci/run on a clean clone with an empty environment and CI_THREADS=5 (passed; 1070 s),,,,,,,,release_1_0_check.rst
 eco_1_1_held_full,c9e5436,txeq_eco,make signoff-eco THREADS=4 ECO_HOLD_TRUNK=2 from the eco step on a copy of release_1_0_check's build (8662 s; all 9 steps passed; SIGNOFF PASS 31 with record; trunk wires kept),0.1479,0.000,0.0084,0,0,78337,21178,trunk_held.rst
 ci_3e14858,3e14858,both,.ci/run on a clean clone with an empty environment on all 15 threads (passed; 695 s),,,,,,,,release_1_0_check.rst
+function_1_2,a9fc58a,txeq_eco,signoff --only lock/design/bench/coverage/mutants on the patched sources (-j 5; all passed; reset_qtr_word fails on release 1.1's RTL in all 24 cases),,,,,,,,release_1_2.rst
+release_1_2_base,8a1fc2d,both,make lane-finish and make top-route-all from a clean clone on 10 threads (925 s and 9012 s; release 1.0's flow),,,,,,,,release_1_2.rst
+release_1_2,a9fc58a,txeq_lane,sign-off --release at the default draw and --seed 2 (-j 2 each; SIGNOFF PASS 28; 50 of 50 mutants caught in each),0.0188,0.000,0.0099,0,0,2799.4,,release_1_2.rst
+release_1_2,9c24c1b,txeq_eco,make signoff-eco THREADS=14 with --release --record on a build seeded by release_1_2_base (not ended within the working time),,,,,,,,release_1_2.rst
