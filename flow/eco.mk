@@ -298,8 +298,8 @@ ECO_SIMS_DIR := build/sims_eco
 .PHONY: signoff-eco signoff-eco-top flat-timing-eco idle-ratio-eco level-figures-eco
 .PHONY: sim-scan-lane-eco sim-scan-top-eco sim-reset-eco
 
-# A release run applies the release bars and writes its figures to runs/signoff.csv, with
-# SIGNOFF_ECO_FLAGS="--release --record"
+# A run that writes its figures to runs/signoff.csv takes SIGNOFF_ECO_FLAGS=--record
+# Sign-off refuses --record with --release, so the release bars need a run of their own after it.
 SIGNOFF_ECO_FLAGS ?=
 
 signoff-eco-top:
