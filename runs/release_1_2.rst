@@ -37,4 +37,41 @@ Run release_1_2 used a clean clone of commit 9c24c1b, whose release 1.0 and lane
 1. ``signoff run signoff/txeq_lane.toml --release -j 2 --out build/release/txeq_lane`` and the same with ``--seed 2``, side by side from 09:51 to 10:25 UTC, with the clone at commit a9fc58a and the lane's build alone in it (the two later commits change only the ECO's files and the documents): ``SIGNOFF PASS txeq_lane: 28 passed`` both times, all 50 mutants caught in each draw, and the lane's figures equal to release 1.1's.
 2. ``make signoff-eco THREADS=14 SIGNOFF_ECO_FLAGS="--release --record"`` from 11:54 UTC, so that the top's whole run is also its release run and writes its figures.
 
-The run was still in the ECO's first route when this record was written.
+The ECO
+-------
+
+``make signoff-eco``'s summary (``build/signoff_eco_steps/summary.txt``)::
+
+    lane-finish    pass      6 s
+    signoff-lane   pass    512 s  SIGNOFF PASS txeq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    top-route-all  pass     12 s  cmp -s build/txeq/reports/power_sources.toml signoff/txeq.sources.toml || cp ...
+    eco            pass   6598 s  eco_lists: 90 cell added, 0 cell resized, 0 cell moved, 0 cell removed, 347 net rerouted
+    signoff-eco-top FAIL      2 s  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The insertion placed 86 cells (``eco_insert: 86 cells added (6 flops, 80 gates), 112 nets touched``). The repair before the route added one cell in the function view at FF and three hold buffers in the shift view, and none at SS. The first route held the nine trunk nets (664 shapes) and routed 142 nets. It stopped at its iteration limit with one short on M2 between ``_00165_`` and ``_04850_``, whose two nets lost their wires, and the second round routed them to 0 violations. ``eco_release: 9 trunk nets released with their wires unchanged``. The repair on the extracted route changed nothing at SS, at FF or in shift, so no route followed it. Release 1.1's ECO inserted 81 cells and added 4 hold buffers, and its list gave 358 nets with the trunk routed again and 359 with it held. Among this run's 347 nets are ``clock_branch_packet`` and four ``clock_leaf`` nets; which nets the router moves differs from run to run, and the lists were not compared net by net. The routed top is in ``doc/images/txeq_routed_1_2.png``.
+
+The ECO step took 6,598 s on 14 threads, against 3,032 s on 10 threads in run release_1_1. The route's first round took about 90 minutes.
+
+Sign-off
+--------
+
+Sign-off refuses ``--record`` together with ``--release``, so the top's whole run ended in ``SIGNOFF ERROR`` in 2 s, and the steps after it failed for want of its output. The run was stopped, and the top's whole run was started on its own in the same clone at 13:56 UTC (``signoff run signoff/txeq_eco.toml -j 14 --record``). ``SIGNOFF_ECO_FLAGS`` now takes ``--record`` alone (commit ab19772).
+
+That run failed setup::
+
+    FAIL  slack        41 of 42 items passed, 142 s
+            fail setup/func/SS: -0.28777 ns (at least 0), u_reset_control.qtr_stage_q[1]$_DFF_P_/QN to
+            u_packet_port.response_data_q[27]$_SDFFE_PP0P_/D; 146 of 9752 endpoints miss, by 21.1 ns in all
+
+The five worst paths of ``timing/func/SS/setup.rpt`` all start at ``qtr_stage_q[1]``, a ``clk_fast`` register, and run through ``eco_handshake_gate_1`` and ``eco_handshake_gate_2`` (an AND4x1 with 9 loads and 178 ps of slew) into the port's decode and the response register, which a ``clk_qtr`` edge takes one ``clk_fast`` period after the launch. Hold met in every view, and placement, structure, electrical, crossings, frozen (9 of 9), equivalence (6 of 6), LVS, clocks, exceptions, constrained and sdc passed.
+
+The cause is in the mend's form, not in the ECO. The pin's handshake block reads the same two ``clk_fast`` registers, and the constraints bound those paths to the pins by one ``clk_qtr`` period, because a change of either register never changes the pins. With the reset held for the 8 ``clk_qtr`` edges that the specification asks, the asynchronous form is already high when ``qtr_stage_q[1]`` enters reset, and the port's ``clk_qtr`` reset register is still high when either of them leaves it. The same holds for the paths that the mend adds into the port's registers, but the constraints give them one ``clk_fast`` period, and the port's decode behind ``pkt_in_valid_i`` was built for the 2.4 ns that the packet input budget leaves. The next run needs an exception of one ``clk_qtr`` period from these two registers into the packet port's registers, with an assertion or a proof that ``handshake_blocked`` is high on every ``clk_qtr`` edge at which either register has changed since the edge before, and scoped so that release 1.0's constraints, in which no such path exists, stay as they are.
+
+The rest of that run had not ended when this record was written.
+
+What was not run
+----------------
+
+- The top's whole sign-off on the ECO's layout did not pass, and its ``--release`` run, the idle ratio, the flat timing, the level figures and the reset simulation on the ECO's layout were not run. ``make sim-scan-lane-eco`` (27 s), ``make sim-scan-top-eco`` (375 s) and ``make eco-decode-check`` passed on the ECO's layout and sources, one thread each, beside the sign-off run.
+- No hand-off was collected for release 1.2, and the integration notes' tables are still those of run release_1_1.
+- No CI trial was run on the commits of this run. The function checks that CI runs on the patched sources passed in run function_1_2, and the other CI steps read nothing that these commits change.

@@ -10,7 +10,7 @@ There are three releases:
 
 - Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels, and every own script passed. `signoff run --release` then passed at both levels, and the hand-off views were collected and checked (`runs/release_1_0.rst`). `make signoff` still builds release 1.0 from the frozen RTL and scripts: from a clean clone of commit c9e5436 it ran in one go in 5,814 s on 10 threads (run release_1_0_check), with SIGNOFF PASS at both levels, every own script passing, every timing, clock and level figure as in run release_1_0 and the same routed pictures; only the top's power (113.17 mW) and the idle ratio (5.16%) move, with the lane's full load now from its own bench (`runs/release_1_0_check.rst`).
 - Release 1.1 is commit 19a1aa0, and it is signed off. It adds the malformed packet count in bits `[27:22]` of the `STATUS` word, made as an ECO on release 1.0's routed top. One `make signoff-eco THREADS=10` from a clean clone of that commit (run release_1_1) ran in one go in 9,577 s with SIGNOFF PASS for `txeq_lane` and `txeq_eco`, and `signoff run --release` passed at both levels (`runs/release_1_1.rst`, with the ECO itself in `runs/release_1_1_eco.rst`). Release 1.1's ECO patches and scripts, in the form that builds release 1.1, run with `make signoff-eco` at commit 8a1fc2d; later commits build release 1.2 with the same target.
-- Release 1.2 is not signed off yet. It keeps release 1.1's count, and the packet port takes a word or advances a response only on a handshake that the pins show, from the asynchronous assertion of `rst_qtr_n` until the port's own reset has acted, so a word held on the packet pins across that assertion is never taken on an edge at which `pkt_in_ready_o` is low. Nothing else changes at the ports. Both changes are made as one ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and `make eco` applies them to release 1.0's routed database before fill, with the lanes, the floorplan, every start cell and the clock trunk's wires kept. The patched RTL and bench pass the function checks, but the release run, run release_1_2, did not end within the working time (`runs/release_1_2.rst`). Until a run signs it off, release 1.1 is the block to integrate.
+- Release 1.2 is not signed off yet. It keeps release 1.1's count, and the packet port takes a word or advances a response only on a handshake that the pins show, from the asynchronous assertion of `rst_qtr_n` until the port's own reset has acted, so a word held on the packet pins across that assertion is never taken on an edge at which `pkt_in_ready_o` is low. Nothing else changes at the ports. Both changes are made as one ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and `make eco` applies them to release 1.0's routed database before fill, with the lanes, the floorplan, every start cell and the clock trunk's wires kept. The patched RTL and bench pass the function checks. The release run, run release_1_2, made the ECO (90 cells added, none moved, all nine trunk wires kept, 347 nets with changed wires by the ECO's own list), but the top's sign-off on it failed setup by 288 ps on 146 endpoints: the mend adds paths from the quarter-rate reset's `clk_fast` registers into the port's registers, which are timed in one `clk_fast` period (`runs/release_1_2.rst`). Until a run signs it off, release 1.1 is the block to integrate.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 These items stay open:
 
-- Release 1.2 has no signed-off layout (see above).
+- Release 1.2 has no signed-off layout (see above). A change of `qtr_stage_q[1]` or of the synchronizer's last stage never reaches the port's registers, because another form of the reset holds the block on every such `clk_qtr` edge, as for the pins, which the constraints already bound by one `clk_qtr` period. The new paths need the same bound, with an assertion or a proof of that argument, and then the top's whole sign-off, its `--release` run, the own scripts and the hand-off on the ECO's layout.
 - The ECO now holds the clock trunk by default (`ECO_HOLD_TRUNK := 2`), so that all nine trunk wires keep release 1.0's shapes. Release 1.1's ECO routed the trunk again with the touched nets, and eight of the nine trunk nets came back with the same wires. Run eco_1_1_held_full made release 1.1's ECO with the trunk held and gave it the whole sign-off and every own script: SIGNOFF PASS for `txeq_eco` with `record` passing, worst hold +8.4 ps, `nets_rerouted` 360, and release 1.0's insertion delays and skews (`runs/trunk_held.rst`). Holding the trunk needs the router's stored access points of the trunk's pins to be cleared, since the router writes through them as it leaves (`make eco-hold-trial` shows the abort on the lane in four minutes).
 - The first count decode of release 1.1, written by hand, failed equivalence and was replaced by the reference netlist's cone, the usual way to build a functional ECO. That decode was not kept, so its failure can't be shown. A decode written from the interface document alone is proven equal to the patched port's `framing_error`, with the handshake read at the pins (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts.
 - The ECO's own net list sees no patch rectangles, so it can give fewer nets with changed wires than sign-off's `[frozen]` figure, which the goal uses (358 against 361 in run release_1_1).
