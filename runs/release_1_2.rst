@@ -67,11 +67,11 @@ The five worst paths of ``timing/func/SS/setup.rpt`` all start at ``qtr_stage_q[
 
 The cause is in the mend's form, not in the ECO. The pin's handshake block reads the same two ``clk_fast`` registers, and the constraints bound those paths to the pins by one ``clk_qtr`` period, because a change of either register never changes the pins. With the reset held for the 8 ``clk_qtr`` edges that the specification asks, the asynchronous form is already high when ``qtr_stage_q[1]`` enters reset, and the port's ``clk_qtr`` reset register is still high when either of them leaves it. The same holds for the paths that the mend adds into the port's registers, but the constraints give them one ``clk_fast`` period, and the port's decode behind ``pkt_in_valid_i`` was built for the 2.4 ns that the packet input budget leaves. The next run needs an exception of one ``clk_qtr`` period from these two registers into the packet port's registers, with an assertion or a proof that ``handshake_blocked`` is high on every ``clk_qtr`` edge at which either register has changed since the edge before, and scoped so that release 1.0's constraints, in which no such path exists, stay as they are.
 
-The rest of that run had not ended when this record was written.
+The run ended at 14:29 UTC (2,076 s) with ``SIGNOFF FAIL txeq_eco (not signed off): 29 passed; failed: slack``. Every other check passed, gatesim (24 of 24), bench (16 of 16), coverage, mutants, power, IR, DRC, routing, levels and goals (7 of 7, within the ECO's budget) among them. Worst hold was +9.4 ps, and power 113.17 mW. ``record`` wrote 21 figures to the clone's ``runs/signoff.csv``, which were not committed, since the run failed.
 
 What was not run
 ----------------
 
-- The top's whole sign-off on the ECO's layout did not pass, and its ``--release`` run, the idle ratio, the flat timing, the level figures and the reset simulation on the ECO's layout were not run. ``make sim-scan-lane-eco`` (27 s), ``make sim-scan-top-eco`` (375 s) and ``make eco-decode-check`` passed on the ECO's layout and sources, one thread each, beside the sign-off run.
+- The top's whole sign-off on the ECO's layout failed on slack alone, and its ``--release`` run, the idle ratio, the flat timing, the level figures and the reset simulation on the ECO's layout were not run. ``make sim-scan-lane-eco`` (27 s), ``make sim-scan-top-eco`` (375 s) and ``make eco-decode-check`` passed on the ECO's layout and sources, one thread each, beside the sign-off run.
 - No hand-off was collected for release 1.2, and the integration notes' tables are still those of run release_1_1.
-- No CI trial was run on the commits of this run. The function checks that CI runs on the patched sources passed in run function_1_2, and the other CI steps read nothing that these commits change.
+- A CI trial on commit a68f65d (``CI_THREADS=5``, beside the sign-off run) had passed 5 of its 12 steps, the top's and the lane's function checks among them, when this record was written. Its other steps were still running. The function checks that CI runs on the patched sources had passed in run function_1_2.

@@ -39,4 +39,4 @@ ci_3e14858,3e14858,both,.ci/run on a clean clone with an empty environment on al
 function_1_2,a9fc58a,txeq_eco,signoff --only lock/design/bench/coverage/mutants on the patched sources (-j 5; all passed; reset_qtr_word fails on release 1.1's RTL in all 24 cases),,,,,,,,release_1_2.rst
 release_1_2_base,8a1fc2d,both,make lane-finish and make top-route-all from a clean clone on 10 threads (925 s and 9012 s; release 1.0's flow),,,,,,,,release_1_2.rst
 release_1_2,a9fc58a,txeq_lane,sign-off --release at the default draw and --seed 2 (-j 2 each; SIGNOFF PASS 28; 50 of 50 mutants caught in each),0.0188,0.000,0.0099,0,0,2799.4,,release_1_2.rst
-release_1_2,9c24c1b,txeq_eco,make signoff-eco THREADS=14 on a build seeded by release_1_2_base (ECO passed in 6598 s: 90 cells added and 347 nets rerouted by its list; sign-off step SIGNOFF ERROR on --release with --record; whole run then with --record failed setup on 146 endpoints),-0.2878,,,,,78337,,release_1_2.rst
+release_1_2,9c24c1b,txeq_eco,make signoff-eco THREADS=14 on a build seeded by release_1_2_base (ECO passed in 6598 s: 90 cells added and 347 nets rerouted by its list; sign-off step SIGNOFF ERROR on --release with --record; whole run then with --record SIGNOFF FAIL: 29 passed; slack failed with setup -288 ps on 146 endpoints),-0.2878,,0.0094,,,78337,,release_1_2.rst
