@@ -282,7 +282,7 @@ Collisions
    * - ``CAPTURE_FREEZE`` while squelched, or a read while squelched
      - Executed as usual. The capture clocks run while a capture command is in flight.
    * - ``CAPTURE_ARM``, ``CAPTURE_FREEZE`` or ``CAPTURE_READ`` while ``rst_half_n`` is asserted
-     - The command completes at the port. An arm or freeze applied during the reset has no effect, and a read returns the stored entry.
+     - The command completes at the port. An arm or freeze applied during the reset has no effect. A read taken up to and including the ``clk_half`` edge that disarms capture is refused as above when capture was armed, and a later one returns the stored entry.
    * - A command while the sink holds ``pkt_out_ready_i`` low
      - Not taken until the pending response has been sent.
    * - Reset of the quarter-rate domain part-way through a packet

@@ -206,7 +206,7 @@ The divide counter ``phase`` is a two-bit ``clk_fast`` counter. A ``clk_qtr`` ed
 
 ``sync_i`` sets the phase to match the upstream DSP. When ``sync_i`` is high at ``clk_fast`` edge E, the block re-phases so that the divided clocks rise at E + 4n for every n of 2 or more (``clk_half`` also at E + 4n + 2). When the counter is already in that phase nothing changes. Otherwise the counter holds on edges E + 2 onward for one to three edges until it reaches the new phase, and every divided branch enable is forced low while it holds, whatever the count. The new phase is in force from E + 4 at the latest. A further ``sync_i`` during a hold restarts the count, so the last one wins. A re-phase therefore only lengthens a divided period and never shortens one. A word that the upstream DSP presents during the re-phase may be taken or not. Every word taken keeps the latency of 6 ``clk_fast`` edges, and the outputs carry the squelch code in the cycles that the longer divided period leaves without a window.
 
-The divide counter keeps running through a reset of any one domain. While all three resets are asserted together, which is the case at power-up, it is held at 2 and ``sync_i`` is ignored. The first divided edge then falls on the fourth ``clk_fast`` edge after the last reset pin rises, the edge on which the synchronized resets release, so every domain sees its reset on at least one edge of its own clock. This hold uses the asynchronous forms of the resets, because the synchronized forms would release the counter only after the divided domains had missed their reset.
+The divide counter keeps running through a reset of any one domain. While all three resets are asserted together, which is the case at power-up, it is held at 2 and ``sync_i`` is ignored. The first divided edge then falls on the fourth ``clk_fast`` edge after the first of the three reset pins rises, the edge on which that domain's synchronized reset releases, so every domain sees its reset on at least one edge of its own clock. This hold uses the asynchronous forms of the resets, because the synchronized forms would release the counter only after the divided domains had missed their reset.
 
 Resets
 ------
@@ -229,13 +229,13 @@ A reset must be held for at least 8 edges of its domain's own clock (8 ns for ``
      - Gearboxes, lanes and output stage are cleared. Both tap registers of every lane are cleared to zero, so the lanes output 0 until a set is loaded and switched. Outputs carry the squelch code from the third ``clk_fast`` edge after ``rst_fast_n`` falls.
      - A load or switch that reaches the lanes during the reset has no effect there, and completes at the packet port. The squelch bit, the framing error flag, the malformed packet count, the tap store and the capture buffer keep their state.
    * - ``rst_half_n``
-     - Input stages and capture control are cleared. Capture is disarmed, and its pointer and wrapped flag are cleared. The capture SRAM contents are kept.
+     - Input stages and capture control are cleared. Capture is disarmed on the second ``clk_half`` edge at or after the third ``clk_fast`` edge after ``rst_half_n`` falls, and its pointer and wrapped flag are cleared. The capture SRAM contents are kept.
      - Windows already in the gearboxes and lanes drain as usual. Outputs carry the squelch code while no word is taken. The packet port, the malformed packet count included, keeps its state.
    * - ``rst_qtr_n``
      - Packet port and tap store control are cleared. The squelch bit is set, and the framing error flag and the malformed packet count are cleared. A packet in flight is lost, and a write to the tap store either completes or does not start. A pending load or switch is cancelled. The tap store contents are kept.
      - The lanes keep their shadow and active sets. Because squelch is set, the outputs carry the squelch code and the branches go idle.
 
-A transfer is never accepted at a port while the logic behind it is in reset. ``pkt_in_ready_o`` and ``pkt_out_valid_o`` are forced low from the asynchronous assertion of ``rst_qtr_n`` until the first ``clk_qtr`` edge after the packet port's synchronous reset has acted, ``smp_valid_i`` is ignored while the half domain is in reset, and the outputs carry the squelch code while the fast domain is in reset. Words are taken again from the first ``clk_half`` edge at or after the seventh ``clk_fast`` edge after ``rst_half_n`` rises.
+A transfer is never accepted at a port while the logic behind it is in reset. ``pkt_in_ready_o`` and ``pkt_out_valid_o`` are forced low from the asynchronous assertion of ``rst_qtr_n`` until the first ``clk_qtr`` edge after the packet port's synchronous reset has acted, ``smp_valid_i`` is ignored while the half domain is in reset, and the outputs carry the squelch code while the fast domain is in reset. Words are taken again from the second ``clk_half`` edge at or after the fifth ``clk_fast`` edge after ``rst_half_n`` rises.
 
 Squelch
 -------

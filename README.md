@@ -57,7 +57,6 @@ These items stay open:
 - The ECO now holds the clock trunk by default (`ECO_HOLD_TRUNK := 2`), so that all nine trunk wires keep release 1.0's shapes. Release 1.1's ECO routed the trunk again with the touched nets, and eight of the nine trunk nets came back with the same wires. Run eco_1_1_held_full made release 1.1's ECO with the trunk held and gave it the whole sign-off and every own script: SIGNOFF PASS for `txeq_eco` with `record` passing, worst hold +8.4 ps, `nets_rerouted` 360, and release 1.0's insertion delays and skews (`runs/trunk_held.rst`). Holding the trunk needs the router's stored access points of the trunk's pins to be cleared, since the router writes through them as it leaves (`make eco-hold-trial` shows the abort on the lane in four minutes).
 - The first count decode of release 1.1, written by hand, failed equivalence and was replaced by the reference netlist's cone, the usual way to build a functional ECO. That decode was not kept, so its failure can't be shown. A decode written from the interface document alone is proven equal to the patched port's `framing_error`, with the handshake read at the pins (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts.
 - The ECO's own net list sees no patch rectangles, so it can give fewer nets with changed wires than sign-off's `[frozen]` figure, which the goal uses (358 against 361 in run release_1_1).
-- Three sentences that the specification and the interface take as given hold in the usual case only. The first divided edge falls on the fourth `clk_fast` edge after the first reset pin rises, which is the last one only when the three pins are released together. Words are taken again after `rst_half_n` on the second `clk_half` edge at or after the fifth `clk_fast` edge after the pin rises, which the stated seventh edge matches unless a re-phase lengthens that `clk_half` period. A `CAPTURE_READ` taken in the first five or six `clk_fast` cycles of a reset of the half domain while capture was armed is refused, where the collisions table says that it returns the stored entry; the bench reads only 16 cycles into that reset.
 
 `signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_1, and the lane passed its `--release` runs again at the default draw and with `--seed 2` in run release_1_2. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs.
 
