@@ -1,4 +1,4 @@
-# Release 1.1 ECO on release 1.0's routed top
+# Release 1.2 ECO on release 1.0's routed top
 
 include $(FLOW_DIR)/txeq_eco/config.mk
 
@@ -48,6 +48,26 @@ eco-decode-check-bad: $(ECO_SRC)/patched | $(ECO_DIR)
 	$(call decode_check,bad)
 	grep 'failed assertion .*decode_check.decode_matches' $(DECODE_PREFIX)_bad/logfile.txt
 
+## Quarter-rate reset registers at the packet port's handshake block
+
+BLOCK_THREADS ?= 2
+BLOCK_PREFIX := $(ECO_DIR)/handshake_block_check
+block_check = $(SBY) -f -j $(BLOCK_THREADS) --prefix $(BLOCK_PREFIX) eco/handshake_block_check.sby $(1)
+
+.PHONY: eco-block-check eco-block-check-bad
+
+# Prove that a change of either clk_fast reset register never matters on the next clk_qtr edge, then reach
+# each register's late change and a handshake after a release
+eco-block-check: | $(ECO_DIR)
+	@echo "== txeq_eco: handshake block check"
+	$(call block_check,prove cover)
+
+# The block without the clk_qtr reset register must fail on the block assertion
+eco-block-check-bad: | $(ECO_DIR)
+	@echo "== txeq_eco: handshake block check, block without the clk_qtr reset register"
+	$(call block_check,bad)
+	grep 'failed assertion .*txeq_handshake_block_check.block_holds' $(BLOCK_PREFIX)_bad/logfile.txt
+
 ## Reference netlist, the patched RTL synthesized as release 1.0's top was
 
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
@@ -85,8 +105,8 @@ ECO_SETTINGS := $(FLOW_DIR)/txeq_eco/config.mk $(TOP_SETTINGS)
 $(ECO_DIR)/%: export DESIGN := txeq
 $(ECO_DIR)/%: export STAGE_DIR := $(ECO_DIR)
 $(ECO_DIR)/%: export REPORT_DIR := $(ECO_REPORTS)
-$(ECO_DIR)/%: export SDC_FILE := $(TOP_SDC)
-$(ECO_DIR)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
+$(ECO_DIR)/%: export SDC_FILE := $(ECO_SDC)
+$(ECO_DIR)/%: export SHIFT_SDC_FILE := $(ECO_SHIFT_SDC)
 $(ECO_DIR)/%: export SS_LIB_FILES := $(foreach vt,$(TOP_REPAIR_VTS),$(call asap7_libs,SS,$(vt))) $(TOP_SRAM_LIBS) $(TOP_LANE_LIB_SS)
 $(ECO_DIR)/%: export FF_LIB_FILES := $(foreach vt,$(TOP_REPAIR_VTS),$(call asap7_libs,FF,$(vt))) $(TOP_SRAM_LIBS) $(TOP_LANE_LIB_FF)
 $(ECO_DIR)/%: export TT_LIB_FILES := $(foreach vt,$(TOP_REPAIR_VTS),$(call asap7_libs,TT,$(vt))) $(TOP_SRAM_LIBS) $(TOP_LANE_LIB_TT)
@@ -151,12 +171,13 @@ $(ECO_DIR)/start.spef: $(ECO_DIR)/inserted.stamp $(SCRIPTS_DIR)/eco_extract.tcl
 	ECO_EXTRACT_INPUT=$(ECO_START) ECO_EXTRACT_OUTPUT=$@ $(call eco_openroad,$(SCRIPTS_DIR)/eco_extract.tcl,3_extract)
 
 $(ECO_DIR)/prerepair.stamp: $(ECO_DIR)/inserted.odb $(ECO_DIR)/start.spef FORCE
-	@$(STAMP) $@ $< $(ECO_DIR)/start.spef $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl \
+	@$(STAMP) $@ $< $(ECO_DIR)/start.spef $(ECO_SDC) $(TOP_SDC) $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) \
+	  $(SCRIPTS_DIR)/load.tcl \
 	  $(SCRIPTS_DIR)/top_timing.tcl $(SCRIPTS_DIR)/eco_repair.tcl $(ECO_SETTINGS)
 
 $(ECO_DIR)/prerepaired.odb: export ECO_SPEF := $(ECO_DIR)/start.spef
 $(ECO_DIR)/prerepaired.odb: export ECO_NETS := $(ECO_REPORTS)/eco_nets.txt
-$(ECO_DIR)/prerepaired.odb: export SDC_FILE := $(TOP_FUNC_SDC)
+$(ECO_DIR)/prerepaired.odb: export SDC_FILE := $(ECO_FUNC_SDC)
 $(ECO_DIR)/prerepaired.odb: $(ECO_DIR)/prerepair.stamp
 	@echo "== txeq_eco: repair before the route"
 	ECO_VIEW=SS ECO_INPUT=inserted ECO_OUTPUT=prerepair_ss ECO_REPORT_NAME=prerepair_SS \
@@ -200,12 +221,13 @@ $(ECO_DIR)/route.spef: $(ECO_DIR)/route.odb $(SCRIPTS_DIR)/top_extract.tcl
 # The function sessions read sign-off's function constraints, in which scan_en and test_mode are held at 0.
 
 $(ECO_DIR)/repair.stamp: $(ECO_DIR)/route.spef FORCE
-	@$(STAMP) $@ $< $(ECO_DIR)/route.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl \
+	@$(STAMP) $@ $< $(ECO_DIR)/route.odb $(ECO_SDC) $(TOP_SDC) $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) \
+	  $(SCRIPTS_DIR)/load.tcl \
 	  $(SCRIPTS_DIR)/top_timing.tcl $(SCRIPTS_DIR)/eco_repair.tcl $(ECO_SETTINGS)
 
 $(ECO_DIR)/repaired.odb: export ECO_SPEF := $(ECO_DIR)/route.spef
 $(ECO_DIR)/repaired.odb: export ECO_NETS := $(ECO_REPORTS)/eco_nets.txt
-$(ECO_DIR)/repaired.odb: export SDC_FILE := $(TOP_FUNC_SDC)
+$(ECO_DIR)/repaired.odb: export SDC_FILE := $(ECO_FUNC_SDC)
 $(ECO_DIR)/repaired.odb: $(ECO_DIR)/repair.stamp
 	@echo "== txeq_eco: repair"
 	ECO_VIEW=SS ECO_INPUT=route ECO_OUTPUT=repair_ss ECO_REPORT_NAME=repair_SS \
@@ -306,7 +328,7 @@ signoff-eco-top:
 	$(SIGNOFF) run signoff/txeq_eco.toml -j $(THREADS) $(SIGNOFF_ECO_FLAGS)
 
 flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(ECO_SIGNOFF_DIR) FLAT_DIR=$(ECO_FLAT_DIR)
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(ECO_SIGNOFF_DIR) FLAT_DIR=$(ECO_FLAT_DIR) FLAT_TOP_SDC=txeq_eco
 
 # The lane's idle run is the one of the lane's own bench, as for release 1.0
 idle-ratio-eco:
@@ -346,7 +368,7 @@ sim-reset-eco:
 # summary are those of make signoff.
 
 SIGNOFF_ECO_STEPS := lane-finish signoff-lane top-route-all eco signoff-eco-top flat-timing-eco idle-ratio-eco \
-  level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco eco-decode-check
+  level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco eco-decode-check eco-block-check
 
 signoff-eco:
 	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(SIGNOFF_ECO_STEPS)" SIGNOFF_STEPS_DIR=build/signoff_eco_steps
@@ -357,7 +379,7 @@ ECO_VIEWS := $(ECO_DIR)/views
 ECO_VIEW_FILES := $(subst $(TOP_VIEWS)/,$(ECO_VIEWS)/,$(TOP_VIEW_FILES))
 
 $(ECO_DIR)/views.stamp: $(ECO_DIR)/final.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl \
+	@$(STAMP) $@ $< $(ECO_SDC) $(TOP_SDC) $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) $(SCRIPTS_DIR)/load.tcl \
 	  $(SCRIPTS_DIR)/views_timing.tcl $(SCRIPTS_DIR)/views_physical.tcl $(SCRIPTS_DIR)/top_views_sdc.tcl $(ECO_SETTINGS)
 
 # Write each corner's Liberty in a session of its own, then the abstract, netlist and each mode's SDC
@@ -368,8 +390,8 @@ $(ECO_VIEW_FILES) &: $(ECO_DIR)/views.stamp
 	CORNER=TT $(call eco_openroad,$(SCRIPTS_DIR)/views_timing.tcl,10_views_TT)
 	CORNER=FF $(call eco_openroad,$(SCRIPTS_DIR)/views_timing.tcl,10_views_FF)
 	PHYSICAL_CELLS='$(TAP_CELL_NAME) $(TOP_FILL_CELLS)' $(call eco_openroad,$(SCRIPTS_DIR)/views_physical.tcl,10_views_physical)
-	MODE=func MODE_SDC=$(TOP_FUNC_SDC) $(call eco_openroad,$(SCRIPTS_DIR)/top_views_sdc.tcl,10_views_func)
-	MODE=shift MODE_SDC=$(TOP_SHIFT_SDC) $(call eco_openroad,$(SCRIPTS_DIR)/top_views_sdc.tcl,10_views_shift)
+	MODE=func MODE_SDC=$(ECO_FUNC_SDC) $(call eco_openroad,$(SCRIPTS_DIR)/top_views_sdc.tcl,10_views_func)
+	MODE=shift MODE_SDC=$(ECO_SHIFT_SDC) $(call eco_openroad,$(SCRIPTS_DIR)/top_views_sdc.tcl,10_views_shift)
 
 .PHONY: eco-views handoff-eco integration-figures-eco
 eco-views: $(ECO_VIEW_FILES)

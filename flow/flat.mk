@@ -4,6 +4,7 @@ FLAT_DIR := build/flat
 FLAT_TOP ?= build/signoff/txeq
 FLAT_LANE ?= build/signoff/txeq_lane
 FLAT_THREADS ?= 4
+FLAT_TOP_SDC ?= txeq
 FLAT_BAD_LEVELS ?= lane flat
 
 .PHONY: flat-timing flat-timing-lane flat-timing-bad
@@ -14,7 +15,8 @@ $(FLAT_DIR):
 ## Top with its eight lanes, linked flat from both levels' sign-off outputs
 
 flat-timing: | $(FLAT_DIR)
-	$(PYTHON) scripts/flat_timing.py --level flat --top $(FLAT_TOP) --lane $(FLAT_LANE) --out $(FLAT_DIR)/txeq \
+	$(PYTHON) scripts/flat_timing.py --level flat --top $(FLAT_TOP) --lane $(FLAT_LANE) --top-sdc $(FLAT_TOP_SDC) \
+	  --out $(FLAT_DIR)/txeq \
 	  --threads $(FLAT_THREADS) 2>&1 | tee $(FLAT_DIR)/txeq.log
 
 ## Lane alone

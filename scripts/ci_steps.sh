@@ -52,6 +52,10 @@ add_step eco_sources 1 "" make eco-sources
 add_step eco_function "$half" "eco_sources" \
   signoff run signoff/txeq_eco.toml --only lock,design,bench,coverage,mutants -j "$half" --out build/ci/signoff_eco
 
+# Proof of the handshake block's bound in release 1.2's constraints, and the block that must fail it
+add_step block_check "$pair" "" make eco-block-check BLOCK_THREADS="$pair"
+add_step block_check_bad 1 "" make eco-block-check-bad BLOCK_THREADS=1
+
 # Lane probes of the testbench on their own bad inputs
 add_step probes_bad "$pair" "" make sim-probes-bad THREADS="$pair"
 

@@ -141,17 +141,19 @@ def analysis_inputs(args, mode, corner, out):
                               Path(args.out, "parasitics", f"txeq_lane_{corner}.spef"))
     if args.level == "lane":
         design, netlists, spefs = "txeq_lane", [lane_netlist], [(lane_spef, "")]
+        sdc_stem = design
     else:
         top_netlist = level_file(args.top, "layout", "final.v")
         lanes = lane_instances(top_netlist)
         if len(lanes) != 8:
             raise Unreadable(f"{top_netlist} holds {len(lanes)} txeq_lane instances, expected 8")
         design = "txeq"
+        sdc_stem = args.top_sdc
         netlists = [lane_netlist, top_netlist]
         top_spef = slash_divided(level_file(args.top, "parasitics", f"{corner}.spef"),
                                  Path(args.out, "parasitics", f"txeq_{corner}.spef"))
         spefs = [(top_spef, "")] + [(lane_spef, lane) for lane in lanes]
-    sdc = Path(args.constraints, f"{design}.{mode}.sdc")
+    sdc = Path(args.constraints, f"{sdc_stem}.{mode}.sdc")
     if not sdc.is_file():
         raise Unreadable(f"cannot read constraints {sdc}")
     return {
@@ -457,6 +459,8 @@ def main():
     parser.add_argument("--top", default="build/signoff/txeq", help="the top's sign-off output")
     parser.add_argument("--lane", default="build/signoff/txeq_lane", help="the lane's sign-off output")
     parser.add_argument("--constraints", default="constraints", help="folder of the mode SDC files")
+    parser.add_argument("--top-sdc", default="txeq",
+                        help="name of the top's mode SDC files, NAME.MODE.sdc, in the constraints folder")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])

@@ -16,14 +16,6 @@ lef = "build/txeq_lane/views/txeq_lane.lef"
 gds = "build/txeq_lane/final.gds"
 lib = { slow = "build/txeq_lane/views/txeq_lane_SS.lib", typical = "build/txeq_lane/views/txeq_lane_TT.lib", fast = "build/txeq_lane/views/txeq_lane_FF.lib" }
 
-[[mode]]
-name = "func"
-sdc = ["constraints/txeq.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/txeq.shift.sdc"]
-
 # Scan chains of the top are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -10,6 +10,15 @@ synth = "build/txeq/synth.v"
 odb = "build/txeq/final.odb"
 gds = "build/txeq/final.gds"
 
+# Function and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/txeq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txeq.shift.sdc"]
+
 # Power on one bench run's measured window
 # The idle ratio runs the power check again with -D power_run=idle, the squelched run with clocks running.
 [vars]

@@ -12,6 +12,15 @@ synth = "build/txeq_eco/synth.v"
 odb = "build/txeq_eco/final.odb"
 gds = "build/txeq_eco/final.gds"
 
+# Function and scan shift modes, with release 1.0's constraints and the bound into the packet port's handshake block
+[[mode]]
+name = "func"
+sdc = ["constraints/txeq_eco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txeq_eco.shift.sdc"]
+
 [vars]
 power_run = "workload"
 

@@ -1,5 +1,10 @@
 # txeq release 1.2 ECO settings
 
+# Constraints of the ECO's layout: release 1.0's, with the paths into the packet port's handshake block bounded
+ECO_SDC := constraints/txeq_eco.sdc
+ECO_FUNC_SDC := constraints/txeq_eco.func.sdc
+ECO_SHIFT_SDC := constraints/txeq_eco.shift.sdc
+
 # Status merge of the count into the response register
 ECO_MERGE_SOURCE := eco/status_merge.sv
 

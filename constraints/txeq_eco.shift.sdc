@@ -1,0 +1,4 @@
+# txeq scan shift mode of release 1.2's layout
+
+set top_mode shift
+source [file join [file dirname [info script]] txeq_eco.sdc]
