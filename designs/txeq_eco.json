@@ -89,7 +89,7 @@
  "flow": {
   "config": "flow/txeq/config.mk",
   "sdc": [
-   "constraints/txeq.sdc"
+   "constraints/txeq_eco.sdc"
   ]
  },
  "goal": {
