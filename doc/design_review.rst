@@ -29,7 +29,7 @@ First review
    * - The packet port loses framing when ``rst_qtr_n`` asserts part-way through a packet, and a registered ready lets the source count a word that is dropped.
      - serious
      - Packets are framed by last. After a reset or a malformed packet the parser drops words up to a last word. ``pkt_in_ready_o`` is forced low by the asynchronous reset, and the port takes a word or advances a response only on a handshake that the pins show.
-     - Bench runs ``packets`` (reset during each word of a packet, then a good packet executed once) and ``reset_qtr``, which ends with the test ``reset_qtr_word`` (a ``TAP_SWITCH``, a ``CAPTURE_ARM`` and the ninth word of a ``TAP_WRITE`` held on the pins across the assertion of ``rst_qtr_n`` in each ``clk_fast`` cycle of a ``clk_qtr`` period, up to the first ``clk_qtr`` edge at least 1,600 ps after the fall and up to the edge after it, with nothing executed). A fall in the last cycle leaves the next edge inside the 1,600 ps, so there the word is offered while a load holds ready low or, for the ``TAP_WRITE``, raised after the fall.
+     - Bench runs ``packets`` (reset during each word of a packet, then a good packet executed once) and ``reset_qtr``, which ends with the test ``reset_qtr_word`` (a ``TAP_SWITCH``, a ``CAPTURE_ARM`` and the ninth word of a ``TAP_WRITE`` held on the pins across the assertion of ``rst_qtr_n`` in each ``clk_fast`` cycle of a ``clk_qtr`` period, up to the first ``clk_qtr`` edge at least 1,600 ps after the fall and up to the edge after it, with nothing executed). A fall in the last cycle leaves the next edge inside the 1,600 ps, so there the word is offered while a load holds ready low or, for the ``TAP_WRITE``, raised after the fall. The bound of the reset registers' paths into the port's registers in release 1.2's constraints: ``make eco-block-check`` (proof) and ``make eco-block-check-bad``.
    * - A switch taken just after a load strobes before the load has written the shadow registers, so every lane makes the previous set active.
      - serious
      - Commands execute one at a time. A load is a fixed sequence, and a switch is taken only after it.

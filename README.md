@@ -41,11 +41,13 @@ The test command is:
 
 It runs the reference model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the lane flow through global placement with its flow checks, the early sign-off runs on the placed lane and on the synthesized top, the testbench's lane probes on their bad inputs, and the floorplan and scan target check with its own bad inputs. The top's function checks run twice, on the frozen RTL and bench and on the copy that `eco/` patches. `.ci/run` installs what it needs and calls it. On a clean clone of commit b7cadb0, with an empty environment and `CI_THREADS=5`, beside a 10-thread flow run, it passed in 1,007 s (17 minutes). A trial on commit 668d2f2 with `CI_THREADS=4`, beside run release_1_1, took 1,168 s and failed one step, the floorplan check's bad inputs, which expected the routing layer line of `flow/scripts/eco_route.py` at its old line number; commit 33c51d7 corrects the case, and that step then passed on its own. A trial on commit c9e5436, with an empty environment and `CI_THREADS=5`, passed in 1,070 s (run ci_c9e5436), and on commit 3e14858 with all 15 threads and nothing else on the machine in 695 s. The lane's workload test now runs 7,659 cycles, against 5,248 before.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). From a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s; on the present build machine, from a clean clone of commit c9e5436 (run release_1_0_check), it ran in 5,814 s, with 3,348 s and 942 s for those two steps. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad eco-decode-check-bad`; every bad input failed as expected in run release_1_0_check (`runs/release_1_0_check.rst`). `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). From a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s; on the present build machine, from a clean clone of commit c9e5436 (run release_1_0_check), it ran in 5,814 s, with 3,348 s and 942 s for those two steps. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad eco-decode-check-bad eco-block-check-bad`; every bad input failed as expected in run release_1_0_check (`runs/release_1_0_check.rst`), which predates the block check, whose bad block failed as expected on its own. `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
 
-`make signoff-eco` builds release 1.2 from a clean checkout: release 1.0's flow of both levels, the lane's whole sign-off, the ECO on release 1.0's routed top before fill (`make eco`), the ECO's whole sign-off (`signoff/txeq_eco.toml`), and the same own scripts on the ECO's layout (`make flat-timing-eco idle-ratio-eco level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco`), ending with the decode proof below. `make signoff-eco SIGNOFF_ECO_FLAGS=--record` writes the top's figures to `runs/signoff.csv` after a change that moves them. Sign-off refuses `--record` together with `--release`, so `signoff run signoff/txeq_eco.toml --release` runs afterwards, on its own. At commit 8a1fc2d the same target builds release 1.1, which took 9,577 s on 10 threads in run release_1_1. `make handoff-eco RELEASE_RUN=NAME` collects the lane and the ECO's top as `make handoff` does, and `make integration-figures-eco FIGURES_RUN=NAME` writes the integration notes' tables from the ECO's runs. `make eco-hold-trial ECO_HOLD_TRUNK=1` routes 60 of the lane's nets with its clock root held in the form that aborts, and ends in the router's abort in about four minutes; with `ECO_HOLD_TRUNK=2` it routes them and writes its database.
+`make signoff-eco` builds release 1.2 from a clean checkout: release 1.0's flow of both levels, the lane's whole sign-off, the ECO on release 1.0's routed top before fill (`make eco`), the ECO's whole sign-off (`signoff/txeq_eco.toml`), and the same own scripts on the ECO's layout (`make flat-timing-eco idle-ratio-eco level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco`), ending with the decode proof and the handshake block proof below. `make signoff-eco SIGNOFF_ECO_FLAGS=--record` writes the top's figures to `runs/signoff.csv` after a change that moves them. Sign-off refuses `--record` together with `--release`, so `signoff run signoff/txeq_eco.toml --release` runs afterwards, on its own. At commit 8a1fc2d the same target builds release 1.1, which took 9,577 s on 10 threads in run release_1_1. `make handoff-eco RELEASE_RUN=NAME` collects the lane and the ECO's top as `make handoff` does, and `make integration-figures-eco FIGURES_RUN=NAME` writes the integration notes' tables from the ECO's runs. `make eco-hold-trial ECO_HOLD_TRUNK=1` routes 60 of the lane's nets with its clock root held in the form that aborts, and ends in the router's abort in about four minutes; with `ECO_HOLD_TRUNK=2` it routes them and writes its database.
 
 `make eco-decode-check` proves on the patched packet port that the malformed packet decode written from the interface document (`eco/malformed_decode.sv`, which takes a word on a handshake at the pins) equals the port's `framing_error` pulse, and that the count follows it, by k-induction with SymbiYosys. It also reaches a tap write found malformed on its ninth word and a `STATUS` that reads two. `make eco-decode-check-bad` runs the same check on a decode that also reads the words dropped after a reset (`tests/cases/malformed_decode_bad.sv`) and passes only when the decode assertion fails.
+
+Release 1.2's constraints (`constraints/txeq_eco.sdc`, sourced by `txeq_eco.func.sdc` and `txeq_eco.shift.sdc`) are release 1.0's with one bound more: the paths from the quarter-rate reset's two `clk_fast` registers, the synchronizer's last stage and `qtr_stage_q[1]`, into the packet port's registers have one `clk_qtr` period (`set_max_delay 4000`), in function mode and in the flow. The ECO's flow, its sign-off modes, its flat timing and its hand-off views read them, and release 1.0's flow and sign-off keep `constraints/txeq.sdc` unchanged. `make eco-block-check` proves the bound's reason with SymbiYosys: with the design's own clock generator and reset control in function mode, a free `sync_i` and the resets held as the specification asks, the handshake block's output on every `clk_qtr` edge is the same for every mix of the old and new values of the two registers that changed on the three `clk_fast` edges before it (property-directed reachability, about 30 s). It also reaches each register's late change and a handshake after a release. `make eco-block-check-bad` runs the same proof on a block without the `clk_qtr` reset register (`tests/cases/handshake_gate_bad.sv`) and passes only when the block assertion fails. `make ci` runs both.
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`. `make help` lists the flow's main targets by level and stage. `build/` holds every generated file.
 
