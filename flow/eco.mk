@@ -51,8 +51,10 @@ eco-decode-check-bad: $(ECO_SRC)/patched | $(ECO_DIR)
 ## Quarter-rate reset registers at the packet port's handshake block
 
 BLOCK_THREADS ?= 2
+# The bad block has a prefix of its own, since runs that share one share its status database
 BLOCK_PREFIX := $(ECO_DIR)/handshake_block_check
-block_check = $(SBY) -f -j $(BLOCK_THREADS) --prefix $(BLOCK_PREFIX) eco/handshake_block_check.sby $(1)
+BLOCK_BAD_PREFIX := $(ECO_DIR)/handshake_block_check_bad
+block_check = $(SBY) -f -j $(BLOCK_THREADS) --prefix $(2) eco/handshake_block_check.sby $(1)
 
 .PHONY: eco-block-check eco-block-check-bad
 
@@ -60,13 +62,13 @@ block_check = $(SBY) -f -j $(BLOCK_THREADS) --prefix $(BLOCK_PREFIX) eco/handsha
 # each register's late change and a handshake after a release
 eco-block-check: | $(ECO_DIR)
 	@echo "== txeq_eco: handshake block check"
-	$(call block_check,prove cover)
+	$(call block_check,prove cover,$(BLOCK_PREFIX))
 
 # The block without the clk_qtr reset register must fail on the block assertion
 eco-block-check-bad: | $(ECO_DIR)
 	@echo "== txeq_eco: handshake block check, block without the clk_qtr reset register"
-	$(call block_check,bad)
-	grep 'failed assertion .*txeq_handshake_block_check.block_holds' $(BLOCK_PREFIX)_bad/logfile.txt
+	$(call block_check,bad,$(BLOCK_BAD_PREFIX))
+	grep 'failed assertion .*txeq_handshake_block_check.block_holds' $(BLOCK_BAD_PREFIX)_bad/logfile.txt
 
 ## Reference netlist, the patched RTL synthesized as release 1.0's top was
 
