@@ -105,10 +105,10 @@ Each Liberty view is a timing model written in a session that loads its corner a
 
 The released set is built by one run from a clean checkout, named here and in its manifest:
 
-* release run: release_1_0 (release 1.0)
-* commit: 87e901e
+* release run: release_1_2b (release 1.2)
+* commit: fbd3506
 
-Run release_1_0 ran ``make signoff THREADS=10`` from a clean clone of commit 87e901e, ``signoff run --release`` at both levels, and then ``make handoff RELEASE_RUN=release_1_0`` and ``make handoff-check`` in the same clone. The manifest of that collection lists 24 files. Run ``make handoff-check`` after ``make handoff`` to confirm that the SDC views read on their own.
+Run release_1_2b built release 1.0's lane and top from a clean clone, then ran ``make signoff-eco THREADS=14 SIGNOFF_ECO_FLAGS=--record`` at commit fbd3506, ``signoff run signoff/txeq_eco.toml --release``, and then ``make handoff-eco RELEASE_RUN=release_1_2b`` and ``make handoff-check`` in the same clone. The manifest of that collection lists 24 files. Release 1.0's set came from run release_1_0 at commit 87e901e in the same way, with ``make signoff`` and ``make handoff``. Run ``make handoff-check`` after ``make handoff`` to confirm that the SDC views read on their own.
 
 Reading the SDC views
 ---------------------
@@ -117,7 +117,7 @@ The SDC views are written by ``write_sdc`` and source nothing. Every port delay 
 
 ``make handoff-check`` opens each level's views in a plain OpenSTA session (``sta``, taken from the PATH or beside ``openroad``) with nothing but the hand-off folder and the kit's SS Liberty from the platform. For the top, it also reads the platform's ``fakeram`` Liberty and the lane's ``txeq_lane_SS.lib`` from the hand-off folder. It reads the netlist, the SS parasitics and each mode's SDC in a session of its own. A view fails when its text holds anything but SDC commands and object queries (a ``source`` line or a variable, for example), when a port delay is not a literal number or names no clock, when sta reports an error or an object that it cannot find, and when a port has no minimum and maximum delay. The ports that may go without a delay are the clock ports of the mode, the ports held by case analysis (``test_mode`` and ``scan_en``), the clock port of the other mode, and the asynchronous resets, which a ``set_max_delay`` bounds. ``make handoff-bad`` runs the check on six edited copies of the lane's views and passes only when each ends as its case expects.
 
-The check passed on the four views of the release's collection (``handoff_check: 4 passed, 0 failed``, run release_1_0). The plain session's worst slack at SS is given for comparison with sign-off. It is not a sign-off figure.
+The check passed on the four views of the release's collection (``handoff_check: 4 passed, 0 failed``, run release_1_2b). The plain session's worst slack at SS is given for comparison with sign-off. It is not a sign-off figure.
 
 .. list-table::
    :header-rows: 1
@@ -140,18 +140,18 @@ The check passed on the four views of the release's collection (``handoff_check:
    * - ``txeq_func.sdc``
      - 1,313
      - 147.9 ps
-     - 13.2 ps
+     - 45.7 ps
      - 40 (``scan_out``, false paths in function)
    * - ``txeq_shift.sdc``
      - 1,313
      - 913.4 ps
      - none timed
-     - 8,669
+     - 8,675
 
 Shift mode in OpenSTA
 ~~~~~~~~~~~~~~~~~~~~~
 
-In scan shift, sign-off holds ``test_mode`` and ``scan_en`` at 1 by case analysis, so the root mux selects ``scan_clk`` and every branch gate is held open by its test enable. The kit's clock gate Liberty gives the gate's falling arc the condition ``(ENA) + (!ENA * SE)``, which is always true with the test enable at 1, and OpenSTA then drops the gate's unconditional arc, the only one that passes a rising edge. A clock gate whose test enable is held at 1 therefore passes no edge in OpenSTA, and no register behind a branch gate has a ``scan_clk`` arrival to take a budget from. This is why only the reset bound is timed in the top's shift view above and 8,669 endpoints are left unconstrained.
+In scan shift, sign-off holds ``test_mode`` and ``scan_en`` at 1 by case analysis, so the root mux selects ``scan_clk`` and every branch gate is held open by its test enable. The kit's clock gate Liberty gives the gate's falling arc the condition ``(ENA) + (!ENA * SE)``, which is always true with the test enable at 1, and OpenSTA then drops the gate's unconditional arc, the only one that passes a rising edge. A clock gate whose test enable is held at 1 therefore passes no edge in OpenSTA, and no register behind a branch gate has a ``scan_clk`` arrival to take a budget from. This is why only the reset bound is timed in the top's shift view above and 8,675 endpoints are left unconstrained.
 
 For the same reason, the top's shift view leaves ``scan_clk`` ideal. Its port budgets, 2,000 ps each way on the scan ports and on every functional port, count from the ``scan_clk`` edge at its pin with no insertion delay. The functional ports carry no data in shift, and each of them takes the scan budget so that it has a clock. The lane has no clock gate. Its shift view runs ``clk_fast`` at 5,000 ps (the 200 MHz scan clock on the lane's clock pin) with ``scan_en`` held at 1, and its port budgets, 600 ps each way as in function, count from the mean ``clk_fast`` arrival at the lane's registers.
 
@@ -483,7 +483,7 @@ Crossings, clock trees and idle power
 
 .. Generated by scripts/integration_figures.py (make integration-figures); do not edit them by hand.
 
-These figures are from run release_1_1. The top with its eight lanes was timed flat by the flat timing script at commit 19a1aa0, and the lane alone at commit 19a1aa0 on the views of run release_1_1. Every figure marked as an estimate rests on the SRAM views, which have one typical timing corner and no layout.
+These figures are from run release_1_2b. The top with its eight lanes was timed flat by the flat timing script at commit fbd3506-dirty, and the lane alone at commit fbd3506-dirty on the views of run release_1_2b. Every figure marked as an estimate rests on the SRAM views, which have one typical timing corner and no layout.
 
 Crossings
 ~~~~~~~~~
@@ -501,12 +501,12 @@ Setup and hold are the worst slack of the paths of each crossing, and skew is th
      - Hold FF
      - Skew FF
    * - ``clk_fast`` to ``clk_half``
-     - 275.9
-     - 65.4
+     - 276.2
+     - 65.6
      - 17.9
-     - 357.7
-     - 23.3
-     - 23.8
+     - 358.0
+     - 23.4
+     - 23.9
    * - ``clk_half`` to ``clk_fast``
      - 210.6
      - 65.2
@@ -516,32 +516,32 @@ Setup and hold are the worst slack of the paths of each crossing, and skew is th
      - 23.4
    * - ``clk_fast`` to ``clk_qtr``
      - 201.2
-     - 77.9
-     - 4.5
+     - 114.5
+     - 20.8
      - 324.2
-     - 25.4
-     - 2.9
+     - 43.4
+     - 19.2
    * - ``clk_qtr`` to ``clk_fast``
      - 137.5
-     - 94.7
+     - 98.0
      - 48.1
      - 276.1
-     - 35.6
+     - 37.0
      - 24.3
    * - ``clk_half`` to ``clk_qtr``
-     - 1045.4
-     - 204.9
-     - 48.9 (estimate)
-     - 1370.3
-     - 91.9
-     - 35.6 (estimate)
+     - 1060.2
+     - 203.9
+     - 49.5 (estimate)
+     - 1370.4
+     - 90.8
+     - 36.2 (estimate)
    * - ``clk_qtr`` to ``clk_half``
-     - 1214.9 (estimate)
-     - 135.2 (estimate)
-     - 47.6 (estimate)
-     - 1343.9
-     - 28.9 (estimate)
-     - 34.0 (estimate)
+     - 1214.8 (estimate)
+     - 135.4 (estimate)
+     - 47.4 (estimate)
+     - 1344.0
+     - 28.6 (estimate)
+     - 33.7 (estimate)
 
 Clock trees
 ~~~~~~~~~~~
@@ -560,64 +560,64 @@ Clock trees
      - func
      - top
      - 747
-     - 291.5 / 312.7 / 333.3
-     - 218.1 / 236.2 / 254.6
+     - 291.7 / 312.8 / 333.2
+     - 218.2 / 236.3 / 254.5
      - 350
    * - ``clk_fast``
      - func
      - lane
      - 9048
-     - 343.9 / 355.7 / 368.5
-     - 240.0 / 250.7 / 262.4
+     - 344.0 / 355.8 / 368.7
+     - 240.1 / 250.8 / 262.5
      - 600
    * - ``clk_half``
      - func
      - top
      - 950
-     - 296.4 / 318.1 / 341.8
-     - 225.4 / 246.3 / 268.8
+     - 296.6 / 318.3 / 342.0
+     - 225.5 / 246.4 / 269.0
      - 420
    * - ``clk_half``
      - func
      - sram
      - 4
-     - 287.4 / 294.3 / 300.3 (estimate)
-     - 213.2 / 220.3 / 227.0 (estimate)
+     - 287.6 / 294.4 / 300.4 (estimate)
+     - 213.3 / 220.3 / 226.9 (estimate)
      - 420
    * - ``clk_qtr``
      - func
      - top
      - 1527
-     - 306.2 / 333.2 / 349.4
-     - 226.6 / 249.9 / 268.2
+     - 306.4 / 333.4 / 349.6
+     - 226.7 / 250.0 / 268.3
      - 420
    * - ``clk_qtr``
      - func
      - sram
      - 4
-     - 271.8 / 279.8 / 288.8 (estimate)
-     - 201.8 / 208.9 / 217.3 (estimate)
+     - 272.0 / 280.0 / 289.2 (estimate)
+     - 201.8 / 209.0 / 217.6 (estimate)
      - 420
    * - ``scan_clk``
      - shift
      - top
      - 3224
-     - 290.2 / 322.7 / 348.1
-     - 216.9 / 244.4 / 267.6
+     - 290.3 / 322.9 / 348.2
+     - 216.9 / 244.5 / 267.7
      - -
    * - ``scan_clk``
      - shift
      - sram
      - 8
-     - 270.5 / 285.7 / 299.0 (estimate)
-     - 200.5 / 213.3 / 225.7 (estimate)
+     - 270.6 / 285.9 / 299.0 (estimate)
+     - 200.6 / 213.4 / 225.7 (estimate)
      - -
    * - ``scan_clk``
      - shift
      - lane
      - 9048
-     - 342.5 / 354.4 / 367.2
-     - 238.7 / 249.4 / 261.1
+     - 342.7 / 354.5 / 367.3
+     - 238.8 / 249.5 / 261.2
      - -
 
 .. list-table:: Skew in ps over every sink of each clock, top with its lanes
@@ -638,8 +638,8 @@ Clock trees
    * - ``clk_half``
      - func
      - 954
-     - 54.3 (estimate)
-     - 55.6 (estimate)
+     - 54.4 (estimate)
+     - 55.7 (estimate)
      - 100
    * - ``clk_qtr``
      - func
@@ -651,7 +651,7 @@ Clock trees
      - shift
      - 12280
      - 96.7 (estimate)
-     - 67.0 (estimate)
+     - 67.1 (estimate)
      - 100
 
 .. list-table:: Insertion delay in ps from the clock port, lane alone
@@ -712,51 +712,51 @@ Clock trees
      - FF spread
    * - ``u_lane_xi0``
      - 1131
-     - 357.0 / 361.9 / 368.5
-     - 11.6
-     - 252.7 / 256.8 / 262.4
+     - 357.1 / 362.0 / 368.6
+     - 11.5
+     - 252.8 / 256.9 / 262.4
      - 9.7
    * - ``u_lane_xi1``
      - 1131
-     - 357.0 / 361.9 / 368.5
-     - 11.5
-     - 252.7 / 256.8 / 262.4
+     - 357.1 / 362.1 / 368.7
+     - 11.6
+     - 252.8 / 256.9 / 262.5
      - 9.7
    * - ``u_lane_xq0``
      - 1131
-     - 356.8 / 361.8 / 368.4
-     - 11.6
-     - 252.4 / 256.5 / 262.1
+     - 357.0 / 361.9 / 368.5
+     - 11.5
+     - 252.4 / 256.6 / 262.1
      - 9.7
    * - ``u_lane_xq1``
      - 1131
-     - 356.7 / 361.7 / 368.3
+     - 356.9 / 361.8 / 368.4
      - 11.5
-     - 252.2 / 256.4 / 261.9
+     - 252.3 / 256.5 / 262.0
      - 9.7
    * - ``u_lane_yi0``
      - 1131
-     - 345.2 / 350.2 / 356.8
+     - 345.4 / 350.3 / 356.9
      - 11.6
-     - 241.1 / 245.2 / 250.8
+     - 241.2 / 245.3 / 250.9
      - 9.7
    * - ``u_lane_yi1``
      - 1131
-     - 345.5 / 350.5 / 357.1
+     - 345.7 / 350.6 / 357.2
      - 11.6
-     - 241.4 / 245.6 / 251.1
+     - 241.5 / 245.6 / 251.2
      - 9.7
    * - ``u_lane_yq0``
      - 1131
-     - 343.9 / 348.8 / 355.4
+     - 344.0 / 348.9 / 355.6
      - 11.6
-     - 240.0 / 244.2 / 249.7
+     - 240.1 / 244.2 / 249.8
      - 9.7
    * - ``u_lane_yq1``
      - 1131
-     - 343.9 / 348.8 / 355.4
-     - 11.6
-     - 240.0 / 244.2 / 249.7
+     - 344.0 / 349.0 / 355.6
+     - 11.5
+     - 240.1 / 244.2 / 249.8
      - 9.7
 
 Idle power
@@ -777,13 +777,13 @@ Idle power
      - 0.07
    * - ``txeq``, own standard cells (estimate)
      - 1
-     - 9.0178
-     - 3.0681
-     - 34.02
+     - 9.0181
+     - 3.0688
+     - 34.03
    * - Block, standard cells (estimate)
      - 
-     - 60.0732
-     - 3.1036
+     - 60.0734
+     - 3.1043
      - 5.17
    * - SRAMs, apart (estimate)
      - 8
@@ -812,7 +812,7 @@ The change was made as an ECO on release 1.0's routed top. The lanes, the floorp
 Release 1.2
 -----------
 
-Release 1.2 is not signed off yet. It keeps release 1.1's count and changes the packet port under a reset of the quarter-rate domain. From the asynchronous assertion of ``rst_qtr_n`` the port takes a word or advances a response only on a handshake that the pins show, so a word held on the packet pins across the assertion is never taken on an edge at which ``pkt_in_ready_o`` is low. Release 1.1 can take and execute such a word on the first ``clk_qtr`` edges after the fall. Every other bit, command, latency and port timing is that of release 1.1, and so are the ports, the pin places, the outline and the scan chains.
+Release 1.2 is signed off (run release_1_2b), and it is the release to integrate. It keeps release 1.1's count and changes the packet port under a reset of the quarter-rate domain. From the asynchronous assertion of ``rst_qtr_n`` the port takes a word or advances a response only on a handshake that the pins show, so a word held on the packet pins across the assertion is never taken on an edge at which ``pkt_in_ready_o`` is low. Release 1.1 can take and execute such a word on the first ``clk_qtr`` edges after the fall. Every other bit, command, latency and port timing is that of release 1.1, and so are the ports, the pin places, the outline and the scan chains.
 
 The change is made in the same ECO as the count, on release 1.0's routed top. Four cells are added in front of the port's valid and response ready, and the ECO's routes hold the clock trunk, so that it keeps release 1.0's wires.
 

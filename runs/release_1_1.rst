@@ -39,7 +39,7 @@ Sign-off's ``[frozen]`` figures were ``cells_added`` 85, ``cells_moved`` 0, ``ce
 
     PASS idle ratio: 5.17 % of the workload's standard-cell power, block (at most 15 %)
 
-The lock check ran and passed at both levels, since the locked limits lay beside the clone. The routed pictures of the run (``build/txeq_eco/reports/routed.png`` and ``build/txeq_lane/reports/routed.png``) have the same SHA-256 digests as the committed ``doc/images/txeq_routed.png`` and ``doc/images/txeq_lane_routed.png``, so the committed pictures are this run's.
+The lock check ran and passed at both levels, since the locked limits lay beside the clone. The routed pictures of the run (``build/txeq_eco/reports/routed.png`` and ``build/txeq_lane/reports/routed.png``) have the same SHA-256 digests as the committed ``doc/images/txeq_routed_1_1.png`` (``doc/images/txeq_routed.png`` at commit 19a1aa0) and ``doc/images/txeq_lane_routed.png``, so the committed pictures are this run's.
 
 Figures
 -------

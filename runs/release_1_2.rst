@@ -1,6 +1,8 @@
 Release 1.2, first release run
 ==============================
 
+Run release_1_2b later signed release 1.2 off, with the bound that this record asks for (``runs/release_1_2b.rst``).
+
 Release 1.2 keeps release 1.1's malformed packet count and makes the packet port take a word, or advance a response, only on a handshake that the pins show, from the asynchronous assertion of ``rst_qtr_n`` until the port's own reset has acted. Both changes are made as one ECO on release 1.0's routed top, with the clock trunk held. This run did not end within the working time, so release 1.2 is not signed off.
 
 The fault and the mend
@@ -48,7 +50,7 @@ The ECO
     eco            pass   6598 s  eco_lists: 90 cell added, 0 cell resized, 0 cell moved, 0 cell removed, 347 net rerouted
     signoff-eco-top FAIL      2 s  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The insertion placed 86 cells (``eco_insert: 86 cells added (6 flops, 80 gates), 112 nets touched``). The repair before the route added one cell in the function view at FF and three hold buffers in the shift view, and none at SS. The first route held the nine trunk nets (664 shapes) and routed 142 nets. It stopped at its iteration limit with one short on M2 between ``_00165_`` and ``_04850_``, whose two nets lost their wires, and the second round routed them to 0 violations. ``eco_release: 9 trunk nets released with their wires unchanged``. The repair on the extracted route changed nothing at SS, at FF or in shift, so no route followed it. Release 1.1's ECO inserted 81 cells and added 4 hold buffers, and its list gave 358 nets with the trunk routed again and 359 with it held. Among this run's 347 nets are ``clock_branch_packet`` and four ``clock_leaf`` nets; which nets the router moves differs from run to run, and the lists were not compared net by net. The routed top is in ``doc/images/txeq_routed_1_2.png``.
+The insertion placed 86 cells (``eco_insert: 86 cells added (6 flops, 80 gates), 112 nets touched``). The repair before the route added one cell in the function view at FF and three hold buffers in the shift view, and none at SS. The first route held the nine trunk nets (664 shapes) and routed 142 nets. It stopped at its iteration limit with one short on M2 between ``_00165_`` and ``_04850_``, whose two nets lost their wires, and the second round routed them to 0 violations. ``eco_release: 9 trunk nets released with their wires unchanged``. The repair on the extracted route changed nothing at SS, at FF or in shift, so no route followed it. Release 1.1's ECO inserted 81 cells and added 4 hold buffers, and its list gave 358 nets with the trunk routed again and 359 with it held. Among this run's 347 nets are ``clock_branch_packet`` and four ``clock_leaf`` nets; which nets the router moves differs from run to run, and the lists were not compared net by net. The routed top is in ``doc/images/txeq_routed.png``.
 
 The ECO step took 6,598 s on 14 threads, against 3,032 s on 10 threads in run release_1_1. The route's first round took about 90 minutes.
 

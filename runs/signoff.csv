@@ -28,19 +28,19 @@ txeq_eco,bench_latency_spread_cycles,0
 txeq_eco,bench_samples_per_cycle,32
 txeq_eco,bench_workload_end_ns,2812
 txeq_eco,bench_workload_start_ns,412
-txeq_eco,cell_area_um2,2702.81
+txeq_eco,cell_area_um2,2702.9
 txeq_eco,core_area_um2,78336.7
 txeq_eco,die_area_um2,78336.7
-txeq_eco,excepted_endpoints,110
-txeq_eco,exceptions,9
-txeq_eco,hold_slack_ns,0.009406
+txeq_eco,excepted_endpoints,588
+txeq_eco,exceptions,10
+txeq_eco,hold_slack_ns,0.009407
 txeq_eco,max_delays_ns,5
 txeq_eco,period_ns,1
-txeq_eco,power_mw,113.174
+txeq_eco,power_mw,113.175
 txeq_eco,setup_slack_ns,0.147917
-txeq_eco,synth_cells,12316
+txeq_eco,synth_cells,12269
 txeq_eco,timed_endpoints,20182
-txeq_eco,wire_length_um,491752
+txeq_eco,wire_length_um,491829
 txeq_lane,bench_cycles,7659
 txeq_lane,bench_idle_end_ns,2601
 txeq_lane,bench_idle_start_ns,201

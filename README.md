@@ -4,34 +4,34 @@ Findlay-TXEQ is the AMUX DAC precompensation block of a coherent optical transmi
 
 ![Routed top level](doc/images/txeq_routed.png)
 
-The routed top of release 1.1's ECO (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq_eco/final.odb` of run release_1_1, with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`, and release 1.0's top in `doc/images/txeq_routed_1_0.png`.
+The routed top of release 1.2's ECO (197.91 x 395.82 um), drawn by `flow/scripts/top_routed_picture.tcl` from `build/txeq_eco/final.odb` of run release_1_2b, with the eight lanes, the tap SRAMs beside them and the capture SRAMs at the west edge. The routed lane is in `doc/images/txeq_lane_routed.png`, release 1.0's top in `doc/images/txeq_routed_1_0.png` and release 1.1's in `doc/images/txeq_routed_1_1.png`.
 
 There are three releases:
 
 - Release 1.0 is commit 87e901e, and it is signed off. One `make signoff THREADS=10` from a clean clone of that commit (run release_1_0) ran in one go in 12,696 s, gave SIGNOFF PASS at both levels, and every own script passed. `signoff run --release` then passed at both levels, and the hand-off views were collected and checked (`runs/release_1_0.rst`). `make signoff` still builds release 1.0 from the frozen RTL and scripts: from a clean clone of commit c9e5436 it ran in one go in 5,814 s on 10 threads (run release_1_0_check), with SIGNOFF PASS at both levels, every own script passing, every timing, clock and level figure as in run release_1_0 and the same routed pictures; only the top's power (113.17 mW) and the idle ratio (5.16%) move, with the lane's full load now from its own bench (`runs/release_1_0_check.rst`).
-- Release 1.1 is commit 19a1aa0, and it is signed off. It adds the malformed packet count in bits `[27:22]` of the `STATUS` word, made as an ECO on release 1.0's routed top. One `make signoff-eco THREADS=10` from a clean clone of that commit (run release_1_1) ran in one go in 9,577 s with SIGNOFF PASS for `txeq_lane` and `txeq_eco`, and `signoff run --release` passed at both levels (`runs/release_1_1.rst`, with the ECO itself in `runs/release_1_1_eco.rst`). Release 1.1's ECO patches and scripts, in the form that builds release 1.1, run with `make signoff-eco` at commit 8a1fc2d; later commits build release 1.2 with the same target.
-- Release 1.2 is not signed off yet. It keeps release 1.1's count, and the packet port takes a word or advances a response only on a handshake that the pins show, from the asynchronous assertion of `rst_qtr_n` until the port's own reset has acted, so a word held on the packet pins across that assertion is never taken on an edge at which `pkt_in_ready_o` is low. Nothing else changes at the ports. Both changes are made as one ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and `make eco` applies them to release 1.0's routed database before fill, with the lanes, the floorplan, every start cell and the clock trunk's wires kept. The patched RTL and bench pass the function checks. The release run, run release_1_2, made the ECO (90 cells added, none moved, all nine trunk wires kept, 347 nets with changed wires by the ECO's own list), but the top's sign-off on it failed setup by 288 ps on 146 endpoints: the mend adds paths from the quarter-rate reset's `clk_fast` registers into the port's registers, which are timed in one `clk_fast` period (`runs/release_1_2.rst`). Until a run signs it off, release 1.1 is the block to integrate.
+- Release 1.1 is commit 19a1aa0, and it is signed off; release 1.2 replaces it. It adds the malformed packet count in bits `[27:22]` of the `STATUS` word, made as an ECO on release 1.0's routed top. One `make signoff-eco THREADS=10` from a clean clone of that commit (run release_1_1) ran in one go in 9,577 s with SIGNOFF PASS for `txeq_lane` and `txeq_eco`, and `signoff run --release` passed at both levels (`runs/release_1_1.rst`, with the ECO itself in `runs/release_1_1_eco.rst`). Release 1.1's ECO patches and scripts, in the form that builds release 1.1, run with `make signoff-eco` at commit 8a1fc2d; later commits build release 1.2 with the same target.
+- Release 1.2 is commit fbd3506, and it is signed off. It keeps release 1.1's count, and the packet port takes a word or advances a response only on a handshake that the pins show, from the asynchronous assertion of `rst_qtr_n` until the port's own reset has acted, so a word held on the packet pins across that assertion is never taken on an edge at which `pkt_in_ready_o` is low. Nothing else changes at the ports. Both changes are made as one ECO on release 1.0's routed top: the RTL and testbench changes are patches in `eco/`, and `make eco` applies them to release 1.0's routed database before fill, with the lanes, the floorplan, every start cell and the clock trunk's wires kept. Release 1.2's constraints add one bound, from the quarter-rate reset's two `clk_fast` registers through the port's handshake block, with its proof (below). In run release_1_2b, on a clean clone made at commit afb4d74 and brought to commit fbd3506, `make signoff-eco THREADS=14 SIGNOFF_ECO_FLAGS=--record` passed all 13 steps in one go with SIGNOFF PASS for `txeq_lane` and `txeq_eco` and every own script passing, `signoff run signoff/txeq_eco.toml --release` passed (31 checks), and the hand-off was collected and checked (`runs/release_1_2b.rst`). The ECO adds 90 cells, moves none and gives 352 nets changed wires by sign-off's count. The lane is release 1.0's, and its `--release` runs passed at the default draw and with `--seed 2` in run release_1_2. This is the block to integrate.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | lane +18.8 ps; top +147.9 ps; flat +39.4 ps at lane endpoints | release_1_1 (19a1aa0) |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +30.4 ps SS, +9.9 ps FF; top +9.4 ps (function and shift at FF, capture SRAM write data, its worst); flat function +30.4 ps SS, +9.4 ps FF, flat shift +30.4 ps SS, +9.4 ps FF | release_1_1 (19a1aa0) |
-| Insertion delay, top registers and SRAMs | 350 ps, 420 ps on divided clocks | flat, SS: `clk_fast` 333.3 ps, `clk_half` 341.8 ps, `clk_qtr` 349.4 ps, SRAMs 271.8 to 300.3 ps | release_1_1 (19a1aa0) |
-| Insertion delay, lane registers | 600 ps | flat, SS: 368.5 ps, 43.0 ps after the top's `clk_fast` registers on average | release_1_1 (19a1aa0) |
-| Skew within each clock | 100 ps | flat, SS: 77.0 ps `clk_fast`, 54.3 ps `clk_half`, 77.6 ps `clk_qtr`; 96.7 ps `scan_clk` in shift | release_1_1 (19a1aa0) |
-| Skew on crossings between clk_fast and a divided clock | 80 ps | flat, SS: 48.1 ps worst (`clk_qtr` to `clk_fast`) | release_1_1 (19a1aa0) |
-| Crossings, worst slack over the six directions | slack >= 0 | flat, SS: setup +137.5 ps (`clk_qtr` to `clk_fast`), hold +65.2 ps (`clk_half` to `clk_fast`); FF: hold +17.5 ps (`clk_half` to `clk_fast`) | release_1_1 (19a1aa0) |
-| Idle power, standard cells | 15% of full load | 5.17% (estimate: SRAMs left out, typical corner) | release_1_1 (19a1aa0) |
-| SLVT share of cells | 28% | 0.44% of 111,106 cells (lane 0.23%, top 1.31%) | release_1_1 (19a1aa0) |
-| Lane utilization at the start | 58% | 57.3% after scan swap, 60.9% routed | release_1_1 (19a1aa0) |
-| Channels between partitions | 12 um | 5.93 to 5.95 um between lanes and rows, 6.05 um beside the tap SRAMs, 8.88 um between capture SRAMs | release_1_1 (19a1aa0) |
-| Static IR drop per rail | 3% over both levels | VDD 1.19%, VSS 1.68% (lane 0.164% and 0.157%, top 1.023% and 1.526%) | release_1_1 (19a1aa0) |
-| Latency, largest over lanes | 16 cycles, equal on all lanes | 6 cycles, spread 0 | release_1_1 (19a1aa0), bench at both levels |
-| Throughput | 32 samples per cycle | 32 | release_1_1 (19a1aa0), bench at both levels |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | lane +18.8 ps; top +147.9 ps; flat +39.4 ps at lane endpoints | release_1_2b (fbd3506) |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | lane +30.4 ps SS, +9.9 ps FF; top +9.4 ps (function and shift at FF, capture SRAM write data, its worst); flat function +30.4 ps SS, +9.4 ps FF, flat shift +30.4 ps SS, +9.4 ps FF | release_1_2b (fbd3506) |
+| Insertion delay, top registers and SRAMs | 350 ps, 420 ps on divided clocks | flat, SS: `clk_fast` 333.2 ps, `clk_half` 342.0 ps, `clk_qtr` 349.6 ps, SRAMs 272.0 to 300.4 ps | release_1_2b (fbd3506) |
+| Insertion delay, lane registers | 600 ps | flat, SS: 368.7 ps, 43.0 ps after the top's `clk_fast` registers on average | release_1_2b (fbd3506) |
+| Skew within each clock | 100 ps | flat, SS: 77.0 ps `clk_fast`, 54.4 ps `clk_half`, 77.6 ps `clk_qtr`; 96.7 ps `scan_clk` in shift | release_1_2b (fbd3506) |
+| Skew on crossings between clk_fast and a divided clock | 80 ps | flat, SS: 48.1 ps worst (`clk_qtr` to `clk_fast`) | release_1_2b (fbd3506) |
+| Crossings, worst slack over the six directions | slack >= 0 | flat, SS: setup +137.5 ps (`clk_qtr` to `clk_fast`), hold +65.2 ps (`clk_half` to `clk_fast`); FF: hold +17.5 ps (`clk_half` to `clk_fast`) | release_1_2b (fbd3506) |
+| Idle power, standard cells | 15% of full load | 5.17% (estimate: SRAMs left out, typical corner) | release_1_2b (fbd3506) |
+| SLVT share of cells | 28% | 0.44% of 111,111 cells (lane 0.23%, top 1.31%) | release_1_2b (fbd3506) |
+| Lane utilization at the start | 58% | 57.3% after scan swap, 60.9% routed | release_1_2b (fbd3506) |
+| Channels between partitions | 12 um | 5.93 to 5.95 um between lanes and rows, 6.05 um beside the tap SRAMs, 8.88 um between capture SRAMs | release_1_2b (fbd3506) |
+| Static IR drop per rail | 3% over both levels | VDD 1.19%, VSS 1.68% (lane 0.164% and 0.157%, top 1.023% and 1.526%) | release_1_2b (fbd3506) |
+| Latency, largest over lanes | 16 cycles, equal on all lanes | 6 cycles, spread 0 | release_1_2b (fbd3506), bench at both levels |
+| Throughput | 32 samples per cycle | 32 | release_1_2b (fbd3506), bench at both levels |
 
-Release 1.0's figures and the cause of each change are in `runs/release_1_1.rst`. Figures that rest on the SRAM models are estimates, because the `fakeram` views have a single typical timing corner and no layout. The run records are in `runs/`, with the run table in `runs/runs.csv` and sign-off's recorded figures in `runs/signoff.csv`.
+Release 1.1's figures and the cause of each change are in `runs/release_1_2b.rst`, and release 1.0's in `runs/release_1_1.rst`. Figures that rest on the SRAM models are estimates, because the `fakeram` views have a single typical timing corner and no layout. The run records are in `runs/`, with the run table in `runs/runs.csv` and sign-off's recorded figures in `runs/signoff.csv`.
 
 ## Building and testing
 
@@ -43,7 +43,7 @@ It runs the reference model's self-test, the sign-off command's lock, design, be
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off at each level, and then the project's own scripts: flat timing across the hierarchy with the insertion, skew and crossing figures (`make flat-timing`), the idle ratio (`make idle-ratio`), the SLVT share, utilization, channels and summed IR drop (`make level-figures`), the scan shift simulations through every chain (`make sim-scan-lane sim-scan-top`) and the four-state reset simulation (`make sim-reset`). From a clean clone of commit 87e901e on 10 threads (run release_1_0) it ran in 12,696 s, of which the top's flow to GDS took 7,735 s and its whole sign-off run 1,778 s; on the present build machine, from a clean clone of commit c9e5436 (run release_1_0_check), it ran in 5,814 s, with 3,348 s and 942 s for those two steps. Run the whole sign-off of the lane and of the top one after the other, never side by side, since the top's `levels` check reads the lane's run. `make handoff RELEASE_RUN=NAME` collects the hand-off views of both levels from the final databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, an SDC for each mode and the pin orders) into `build/handoff/txeq` and `build/handoff/txeq_lane`, with a manifest of their digests, corners, modes and stages. `make handoff-check` then reads each level's SDC views in a plain `sta` session from that folder alone, and `make integration-figures FIGURES_RUN=NAME` writes the crossing, clock tree, latency, idle power and pin tables of `doc/integration.rst` from the flat timing, the idle ratio and the final databases. The own scripts' bad inputs run with `make flat-timing-bad signoff-bad sims-bad sim-probes-bad check-targets-bad handoff-bad eco-decode-check-bad eco-block-check-bad`; every bad input failed as expected in run release_1_0_check (`runs/release_1_0_check.rst`), which predates the block check, whose bad block failed as expected on its own. `make sim-probes` builds the testbench with its lane probes, which reach into the lane instances to check the lane clocks while idle and each lane's outputs through and after its reset, and runs it on the RTL.
 
-`make signoff-eco` builds release 1.2 from a clean checkout: release 1.0's flow of both levels, the lane's whole sign-off, the ECO on release 1.0's routed top before fill (`make eco`), the ECO's whole sign-off (`signoff/txeq_eco.toml`), and the same own scripts on the ECO's layout (`make flat-timing-eco idle-ratio-eco level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco`), ending with the decode proof and the handshake block proof below. `make signoff-eco SIGNOFF_ECO_FLAGS=--record` writes the top's figures to `runs/signoff.csv` after a change that moves them. Sign-off refuses `--record` together with `--release`, so `signoff run signoff/txeq_eco.toml --release` runs afterwards, on its own. At commit 8a1fc2d the same target builds release 1.1, which took 9,577 s on 10 threads in run release_1_1. `make handoff-eco RELEASE_RUN=NAME` collects the lane and the ECO's top as `make handoff` does, and `make integration-figures-eco FIGURES_RUN=NAME` writes the integration notes' tables from the ECO's runs. `make eco-hold-trial ECO_HOLD_TRUNK=1` routes 60 of the lane's nets with its clock root held in the form that aborts, and ends in the router's abort in about four minutes; with `ECO_HOLD_TRUNK=2` it routes them and writes its database.
+`make signoff-eco` builds release 1.2 from a clean checkout: release 1.0's flow of both levels, the lane's whole sign-off, the ECO on release 1.0's routed top before fill (`make eco`), the ECO's whole sign-off (`signoff/txeq_eco.toml`), and the same own scripts on the ECO's layout (`make flat-timing-eco idle-ratio-eco level-figures-eco sim-scan-lane-eco sim-scan-top-eco sim-reset-eco`), ending with the decode proof and the handshake block proof below. `make signoff-eco SIGNOFF_ECO_FLAGS=--record` writes the top's figures to `runs/signoff.csv` after a change that moves them. Sign-off refuses `--record` together with `--release`, so `signoff run signoff/txeq_eco.toml --release` runs afterwards, on its own. At commit 8a1fc2d the same target builds release 1.1, which took 9,577 s on 10 threads in run release_1_1. On the present build machine release 1.2's flow took 466 s for the lane and 3,051 s for release 1.0's top on 10 threads, the ECO about 43 minutes on 14 threads, and the run that signed it off 1,892 s with the flow and the ECO up to date (run release_1_2b). `make handoff-eco RELEASE_RUN=NAME` collects the lane and the ECO's top as `make handoff` does, and `make integration-figures-eco FIGURES_RUN=NAME` writes the integration notes' tables from the ECO's runs. `make eco-hold-trial ECO_HOLD_TRUNK=1` routes 60 of the lane's nets with its clock root held in the form that aborts, and ends in the router's abort in about four minutes; with `ECO_HOLD_TRUNK=2` it routes them and writes its database.
 
 `make eco-decode-check` proves on the patched packet port that the malformed packet decode written from the interface document (`eco/malformed_decode.sv`, which takes a word on a handshake at the pins) equals the port's `framing_error` pulse, and that the count follows it, by k-induction with SymbiYosys. It also reaches a tap write found malformed on its ninth word and a `STATUS` that reads two. `make eco-decode-check-bad` runs the same check on a decode that also reads the words dropped after a reset (`tests/cases/malformed_decode_bad.sv`) and passes only when the decode assertion fails.
 
@@ -55,16 +55,16 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 These items stay open:
 
-- Release 1.2 has no signed-off layout (see above). A change of `qtr_stage_q[1]` or of the synchronizer's last stage never reaches the port's registers, because another form of the reset holds the block on every such `clk_qtr` edge, as for the pins, which the constraints already bound by one `clk_qtr` period. The new paths need the same bound, with an assertion or a proof of that argument, and then the top's whole sign-off, its `--release` run, the own scripts and the hand-off on the ECO's layout.
+- The proof behind release 1.2's bound (`make eco-block-check`) models `clk_qtr` with the design's own clock generator, and in that model the generator's own assertion `quarter_spacing` fails, so the check leaves it out: with all three resets asserted at power-up, `rst_fast_n` released and asserted again three `clk_fast` edges later while `rst_qtr_n` stays asserted and `rst_half_n` is released, `clk_qtr` rises twice two `clk_fast` edges apart, while the quarter-rate domain is in reset. The specification does not forbid the sequence, and it says that only a re-phase changes a divided period, which it only lengthens. The sequence was not simulated, nothing was changed for it, and the handshake block's proof holds through it.
 - The ECO now holds the clock trunk by default (`ECO_HOLD_TRUNK := 2`), so that all nine trunk wires keep release 1.0's shapes. Release 1.1's ECO routed the trunk again with the touched nets, and eight of the nine trunk nets came back with the same wires. Run eco_1_1_held_full made release 1.1's ECO with the trunk held and gave it the whole sign-off and every own script: SIGNOFF PASS for `txeq_eco` with `record` passing, worst hold +8.4 ps, `nets_rerouted` 360, and release 1.0's insertion delays and skews (`runs/trunk_held.rst`). Holding the trunk needs the router's stored access points of the trunk's pins to be cleared, since the router writes through them as it leaves (`make eco-hold-trial` shows the abort on the lane in four minutes).
 - The first count decode of release 1.1, written by hand, failed equivalence and was replaced by the reference netlist's cone, the usual way to build a functional ECO. That decode was not kept, so its failure can't be shown. A decode written from the interface document alone is proven equal to the patched port's `framing_error`, with the handshake read at the pins (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts.
 - The ECO's own net list sees no patch rectangles, so it can give fewer nets with changed wires than sign-off's `[frozen]` figure, which the goal uses (358 against 361 in run release_1_1).
 
-`signoff/pending` is empty: both levels passed their whole sign-off runs and their `--release` runs on the layouts of run release_1_1, and the lane passed its `--release` runs again at the default draw and with `--seed 2` in run release_1_2. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs.
+`signoff/pending` is empty: both levels passed their whole sign-off runs on the layouts of run release_1_2b, the top passed its `--release` run there, and the lane, whose layout and sources are those of release 1.0 and 1.1, passed its `--release` runs at the default draw and with `--seed 2` in run release_1_2. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs.
 
 Weaknesses that stay, each with its reason:
 
-- The worst hold of release 1.1's top is +9.4 ps (function and shift at FF, the capture SRAM's write data, an estimate on the SRAM's typical view). Release 1.0's top keeps +2.0 ps (function, FF, port `sync_i`), since its ECO session times only the shift view after the route. Release 1.1's ECO repairs both views at SS and FF before and after its route.
+- The worst hold of release 1.2's top is +9.4 ps, as release 1.1's (function and shift at FF, the capture SRAM's write data, an estimate on the SRAM's typical view). Release 1.0's top keeps +2.0 ps (function, FF, port `sync_i`), since its ECO session times only the shift view after the route. The ECO of releases 1.1 and 1.2 repairs both views at SS and FF before and after its route.
 - Each ECO route takes 15 to 26 minutes on 10 threads however few nets are open (run release_1_1: 140 nets in 25 minutes, then 18 nets in 18 minutes on a shared machine), because the router's first iterations visit the whole die.
 - The clock tree stage's shift session adds 1,194 hold buffers for a worst miss of 16.8 ps, and `scan_clk` skew in shift is 96.7 ps of its 100 ps.
 - The lanes' registers sit 43.0 ps after the top's `clk_fast` registers on average (42.9 ps in release 1.0). The parts of that offset and why it stays are in `runs/top_closure.rst`.
@@ -81,7 +81,7 @@ Known weaknesses of the bench, from its mutant runs at the default draw and with
 - Top mutant 98 holds the tap read strobe high, so a tap read register reloads on every `clk_qtr` edge. The SRAM's output changes only on an access, and the packet port runs one command at a time, so every use of the register reads the value of its own load.
 - Lane mutants 25 (a bit of `dac_q`'s reset value inverted) and 101 (`dac_valid_q`'s reset lost) were killed only by the lane probes' extra bench in release 1.0. The lane bench's own tests now kill them: the lane's `--release` runs of run release_1_1, which leave the extra bench out, listed no survivor at the default draw or with `--seed 2`.
 
-The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists of run release_1_0, and their ECO targets on those of run release_1_1, where chain 33 holds the six count registers (408 flops).
+The scan shift simulations (`make sim-scan-lane sim-scan-top`, 4 and 40 chains) and the four-state reset simulation (`make sim-reset`) pass on the final netlists of run release_1_0, and their ECO targets on those of run release_1_2b (and of run release_1_1 before), where chain 33 holds the six count registers (408 flops).
 
 ## Repository
 
