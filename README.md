@@ -56,9 +56,9 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 These items stay open:
 
 - The proof behind release 1.2's bound (`make eco-block-check`) models `clk_qtr` with the design's own clock generator, and in that model the generator's own assertion `quarter_spacing` fails, so the check leaves it out: with all three resets asserted at power-up, `rst_fast_n` released and asserted again three `clk_fast` edges later while `rst_qtr_n` stays asserted and `rst_half_n` is released, `clk_qtr` rises twice two `clk_fast` edges apart, while the quarter-rate domain is in reset. The specification does not forbid the sequence, and it says that only a re-phase changes a divided period, which it only lengthens. The sequence was not simulated, nothing was changed for it, and the handshake block's proof holds through it.
-- The ECO now holds the clock trunk by default (`ECO_HOLD_TRUNK := 2`), so that all nine trunk wires keep release 1.0's shapes. Release 1.1's ECO routed the trunk again with the touched nets, and eight of the nine trunk nets came back with the same wires. Run eco_1_1_held_full made release 1.1's ECO with the trunk held and gave it the whole sign-off and every own script: SIGNOFF PASS for `txeq_eco` with `record` passing, worst hold +8.4 ps, `nets_rerouted` 360, and release 1.0's insertion delays and skews (`runs/trunk_held.rst`). Holding the trunk needs the router's stored access points of the trunk's pins to be cleared, since the router writes through them as it leaves (`make eco-hold-trial` shows the abort on the lane in four minutes).
+- The ECO holds the clock trunk by default (`ECO_HOLD_TRUNK := 2`), so that all nine trunk wires keep release 1.0's shapes; in run release_1_2b all nine were released with their wires unchanged. Release 1.1's ECO routed the trunk again with the touched nets, and eight of the nine trunk nets came back with the same wires. Run eco_1_1_held_full made release 1.1's ECO with the trunk held and gave it the whole sign-off and every own script: SIGNOFF PASS for `txeq_eco` with `record` passing, worst hold +8.4 ps, `nets_rerouted` 360, and release 1.0's insertion delays and skews (`runs/trunk_held.rst`). Holding the trunk needs the router's stored access points of the trunk's pins to be cleared, since the router writes through them as it leaves (`make eco-hold-trial` shows the abort on the lane in four minutes).
 - The first count decode of release 1.1, written by hand, failed equivalence and was replaced by the reference netlist's cone, the usual way to build a functional ECO. That decode was not kept, so its failure can't be shown. A decode written from the interface document alone is proven equal to the patched port's `framing_error`, with the handshake read at the pins (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts.
-- The ECO's own net list sees no patch rectangles, so it can give fewer nets with changed wires than sign-off's `[frozen]` figure, which the goal uses (358 against 361 in run release_1_1).
+- The ECO's own net list sees no patch rectangles, so it can give fewer nets with changed wires than sign-off's `[frozen]` figure, which the goal uses (347 against 352 in run release_1_2b, 358 against 361 in run release_1_1).
 
 `signoff/pending` is empty: both levels passed their whole sign-off runs on the layouts of run release_1_2b, the top passed its `--release` run there, and the lane, whose layout and sources are those of release 1.0 and 1.1, passed its `--release` runs at the default draw and with `--seed 2` in run release_1_2. The locked limits hold the outlines as goals (top at most 78,337 um2, lane at most 2,800 um2) and the lane's cell ceiling of 24,000, and the lock check passed on them in both levels' runs.
 
