@@ -58,3 +58,4 @@ What was not run
 
 - The lane's ``--release`` runs were not repeated: its sources and layout are those of run release_1_2, where they passed at the default draw and with ``--seed 2``.
 - The own scripts' bad inputs other than ``make eco-block-check-bad`` were not run again on this layout.
+- A CI trial on commit 1aff900 (``.ci/run`` on a clean clone, empty environment, all 15 threads) passed its 14 steps in 947 s.
