@@ -53,9 +53,10 @@ Top (``txeq_eco``): setup +147.9 ps, hold +9.4 ps (function and shift at FF, cap
 
 Against release 1.1 (run release_1_1), the flat timing's insertion delays move by 0.4 ps at most, the skews within each clock by 0.1 ps, and the crossing slacks by 3.3 ps at most (the hold from ``clk_qtr`` to ``clk_fast``, 94.7 to 98.0 ps at SS), with these exceptions: from ``clk_fast`` to ``clk_qtr`` the crossing now holds the reset registers' paths through the block (969 register pairs), its skew rises from 4.5 to 20.8 ps at SS and from 2.9 to 19.2 ps at FF, and its worst hold from 77.9 to 114.5 ps at SS and from 25.4 to 43.4 ps at FF; from ``clk_half`` to ``clk_qtr`` the setup rises from +1,045.4 to +1,060.2 ps. The paths behind the hold and setup changes were not compared one by one. The hand-off check's plain session gives the top's function view a worst hold of 45.7 ps, where release 1.0's set gave 13.2 ps; the shift view leaves 8,675 endpoints unconstrained, 6 more than release 1.0's, the count's six flops.
 
+A CI trial on commit 1aff900 (``.ci/run`` on a clean clone, empty environment, all 15 threads) passed its 14 steps in 947 s.
+
 What was not run
 ----------------
 
 - The lane's ``--release`` runs were not repeated: its sources and layout are those of run release_1_2, where they passed at the default draw and with ``--seed 2``.
 - The own scripts' bad inputs other than ``make eco-block-check-bad`` were not run again on this layout.
-- A CI trial on commit 1aff900 (``.ci/run`` on a clean clone, empty environment, all 15 threads) passed its 14 steps in 947 s.
