@@ -16,7 +16,7 @@ Bring the block up as follows:
 4. Write the tap sets with ``TAP_WRITE``, then ``TAP_LOAD`` and ``TAP_SWITCH`` the first set.
 5. Clear squelch with ``CONTROL``. The block leaves reset squelched.
 
-Each reset may later be applied alone, for at least 8 edges of its domain's clock. The specification gives what a reset of one domain does to the others.
+Each reset may later be applied alone, for at least 8 edges of its domain's clock. The specification gives what a reset of one domain does to the others, and its limit on releasing a reset beside the assertion of another where resets overlap (Findlay-TXEQ specification, Resets).
 
 Samples across the slices
 -------------------------
@@ -816,7 +816,7 @@ Release 1.2 is signed off (run release_1_2b), and it is the release to integrate
 
 The change is made in the same ECO as the count, on release 1.0's routed top. Four cells are added in front of the port's valid and response ready, and the ECO's routes hold the clock trunk, so that it keeps release 1.0's wires.
 
-The top's function SDC view of release 1.2 holds one bound that release 1.0's and 1.1's do not: a ``set_max_delay`` of 4,000 ps, one ``clk_qtr`` period, from the quarter-rate reset's two ``clk_fast`` registers (``u_reset_control.u_sync_qtr/rst_no`` and ``u_reset_control.qtr_stage_q[1]``, with the synchronizer's first stage named beside them) through the packet port's handshake block (``eco_handshake_gate_*``) to ``clk_qtr``, which reaches the port's registers and the tap store's write data. A change that either register launches on the three ``clk_fast`` edges before a ``clk_qtr`` edge never changes the block's output on that edge, because another form of the reset holds the block then. ``make eco-block-check`` proves this with the design's clock generator and reset control and the resets held as the specification asks. Keep the bound when the block is timed in the chip's constraints. Without it these paths are timed in one ``clk_fast`` period, which they miss.
+The top's function SDC view of release 1.2 holds one bound that release 1.0's and 1.1's do not: a ``set_max_delay`` of 4,000 ps, one ``clk_qtr`` period, from the quarter-rate reset's two ``clk_fast`` registers (``u_reset_control.u_sync_qtr/rst_no`` and ``u_reset_control.qtr_stage_q[1]``, with the synchronizer's first stage named beside them) through the packet port's handshake block (``eco_handshake_gate_*``) to ``clk_qtr``, which reaches the port's registers and the tap store's write data. A change that either register launches on the three ``clk_fast`` edges before a ``clk_qtr`` edge never changes the block's output on that edge, because another form of the reset holds the block then. ``make eco-block-check`` proves this with the design's clock generator and reset control and the resets held as long as the specification asks. Keep the bound when the block is timed in the chip's constraints. Without it these paths are timed in one ``clk_fast`` period, which they miss.
 
 What remains for the integrator
 -------------------------------

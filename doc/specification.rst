@@ -217,7 +217,7 @@ For each domain the pin goes through a two-stage synchronizer with asynchronous 
 
 A lane registers ``rst_n`` once more, so it enters and leaves reset two ``clk_fast`` edges after the rest of the fast domain. It is in reset from the second edge at which its ``rst_n`` is low up to and including the first edge at which it is high again, and on each of these edges it clears ``dac_o``, ``dac_valid_o``, the valid bits of its pipeline and both tap registers. After the reset, ``dac_valid_o`` rises ``LANE_LATENCY`` edges after the lane takes a window with ``win_valid_i`` high, as in the pipeline, and ``dac_o`` stays 0 until a loaded set is switched in, because the all-zero set gives 0 for every window. The output stage drives the squelch code throughout the fast reset, so none of this reaches the top's ports.
 
-A reset must be held for at least 8 edges of its domain's own clock (8 ns for ``rst_fast_n``, 16 ns for ``rst_half_n``, 32 ns for ``rst_qtr_n``). The domain's clock gates are open throughout, even when squelched, so no reset is lost. At power-up all three resets must be asserted together.
+A reset must be held for at least 8 edges of its domain's own clock (8 ns for ``rst_fast_n``, 16 ns for ``rst_half_n``, 32 ns for ``rst_qtr_n``). The domain's clock gates are open throughout, even when squelched, so no reset is lost. At power-up all three resets must be asserted together. While one reset is asserted, a second must not be released within four ``clk_fast`` cycles of the third being asserted.
 
 .. list-table::
    :header-rows: 1

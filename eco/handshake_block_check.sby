@@ -26,8 +26,9 @@ bad: abc pdr
 read_slang --top txeq_clock_gen --top txeq_reset_control --top txeq_eco_handshake_gate txeq_pkg.sv txeq_cells.sv txeq_clock_mux.sv txeq_clock_gate.sv txeq_clock_gen.sv txeq_reset_sync.sv txeq_reset_control.sv handshake_gate.sv
 read_verilog -formal -sv handshake_block_check.sv
 prep -top txeq_handshake_block_check
-# The clock generator's own spacing assertions are not this check's. They fail in this model where rst_fast_n is
-# asserted again a few edges after its release while the other two resets are still held.
+# The clock generator's own spacing assertions are not this check's. This model does not hold the reset pins to
+# the specification's limit on a release beside another reset's assertion, and on such input quarter_spacing fails:
+# with rst_qtr_n held, rst_half_n released in the clk_fast cycle before rst_fast_n is asserted again.
 chformal -assert -remove txeq_clock_gen
 
 [files]

@@ -10,8 +10,10 @@
 // Formal model: each step is half a clk_fast period, and clk_fast toggles on every step. The clock generator
 // and the reset control are the design's own, in function mode, so clk_qtr follows the divide counter, its
 // re-phase on a free sync_i and its hold while all three resets are asserted. The reset pins change on any
-// step, held as the specification asks. The gate is the ECO's own, with valid and ready high, so the check
-// reads the block itself, whose inputs are the inverted outputs of the three reset registers.
+// step, held as long as the specification asks. They are not held to its limit on a release beside another
+// reset's assertion, so the model also admits that input, and the clock generator's own assertions, which
+// need the limit, are left out. The gate is the ECO's own, with valid and ready high, so the check reads the
+// block itself, whose inputs are the inverted outputs of the three reset registers.
 
 module txeq_handshake_block_check (
   input logic clk_fast,
@@ -42,7 +44,7 @@ module txeq_handshake_block_check (
     if (!first) assume (clk_fast != clk_fast_p);
   end
 
-  // Resets held as the specification asks
+  // Resets held as long as the specification asks
   // Each assertion lasts at least 8 edges of its own domain's clock, and at least 8, 16 and 32 clk_fast edges.
   // clk_qtr stops while all three resets are asserted and may stop while sync_i re-phases the counter, so
   // rst_qtr_n is held for 8 clk_qtr edges unless all three pins have been low together, as at power-up.

@@ -47,7 +47,7 @@ It runs the reference model's self-test, the sign-off command's lock, design, be
 
 `make eco-decode-check` proves on the patched packet port that the malformed packet decode written from the interface document (`eco/malformed_decode.sv`, which takes a word on a handshake at the pins) equals the port's `framing_error` pulse, and that the count follows it, by k-induction with SymbiYosys. It also reaches a tap write found malformed on its ninth word and a `STATUS` that reads two. `make eco-decode-check-bad` runs the same check on a decode that also reads the words dropped after a reset (`tests/cases/malformed_decode_bad.sv`) and passes only when the decode assertion fails.
 
-Release 1.2's constraints (`constraints/txeq_eco.sdc`, sourced by `txeq_eco.func.sdc` and `txeq_eco.shift.sdc`) are release 1.0's with one bound more: the paths from the quarter-rate reset's two `clk_fast` registers, the synchronizer's last stage and `qtr_stage_q[1]`, through the packet port's handshake block (the ECO's cells `eco_handshake_gate_*`) to `clk_qtr` registers have one `clk_qtr` period (`set_max_delay 4000`), in function mode and in the flow. Their other paths, into the `clk_qtr` reset register, the clock generator and the malformed count's own decode, keep one `clk_fast` period. The ECO's flow, its sign-off modes, its flat timing and its hand-off views read them, and release 1.0's flow and sign-off keep `constraints/txeq.sdc` unchanged. `make eco-block-check` proves the bound's reason with SymbiYosys: with the design's own clock generator and reset control in function mode, a free `sync_i` and the resets held as the specification asks, the handshake block's output on every `clk_qtr` edge is the same for every mix of the old and new values of the two registers that changed on the three `clk_fast` edges before it (property-directed reachability, about 30 s). It also reaches each register's late change and a handshake after a release. `make eco-block-check-bad` runs the same proof on a block without the `clk_qtr` reset register (`tests/cases/handshake_gate_bad.sv`) and passes only when the block assertion fails. `make ci` runs both.
+Release 1.2's constraints (`constraints/txeq_eco.sdc`, sourced by `txeq_eco.func.sdc` and `txeq_eco.shift.sdc`) are release 1.0's with one bound more: the paths from the quarter-rate reset's two `clk_fast` registers, the synchronizer's last stage and `qtr_stage_q[1]`, through the packet port's handshake block (the ECO's cells `eco_handshake_gate_*`) to `clk_qtr` registers have one `clk_qtr` period (`set_max_delay 4000`), in function mode and in the flow. Their other paths, into the `clk_qtr` reset register, the clock generator and the malformed count's own decode, keep one `clk_fast` period. The ECO's flow, its sign-off modes, its flat timing and its hand-off views read them, and release 1.0's flow and sign-off keep `constraints/txeq.sdc` unchanged. `make eco-block-check` proves the bound's reason with SymbiYosys: with the design's own clock generator and reset control in function mode, a free `sync_i` and the resets held as long as the specification asks, the handshake block's output on every `clk_qtr` edge is the same for every mix of the old and new values of the two registers that changed on the three `clk_fast` edges before it (property-directed reachability, about 30 s). It also reaches each register's late change and a handshake after a release. `make eco-block-check-bad` runs the same proof on a block without the `clk_qtr` reset register (`tests/cases/handshake_gate_bad.sv`) and passes only when the block assertion fails. `make ci` runs both.
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`. `make help` lists the flow's main targets by level and stage. `build/` holds every generated file.
 
