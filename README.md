@@ -55,7 +55,7 @@ The project needs these tools, all installed on the build machine: `signoff` (th
 
 These items stay open:
 
-- The proof behind release 1.2's bound (`make eco-block-check`) models `clk_qtr` with the design's own clock generator, and in that model the generator's own assertion `quarter_spacing` fails, so the check leaves it out: with all three resets asserted at power-up, `rst_fast_n` released and asserted again three `clk_fast` edges later while `rst_qtr_n` stays asserted and `rst_half_n` is released, `clk_qtr` rises twice two `clk_fast` edges apart, while the quarter-rate domain is in reset. The specification does not forbid the sequence, and it says that only a re-phase changes a divided period, which it only lengthens. The sequence was not simulated, nothing was changed for it, and the handshake block's proof holds through it.
+- The proof behind release 1.2's bound (`make eco-block-check`) models `clk_qtr` with the design's own clock generator and reset control, and holds the reset pins only as long as the specification asks, not to its limit on a release beside another reset's assertion (specification, Resets). The model therefore admits that input, and the proof of the handshake block covers it. The generator's own assertions need the limit, so the check leaves them out. With them kept, `quarter_spacing` fails in the model: with `rst_qtr_n` held from power-up and `rst_half_n` released in the `clk_fast` cycle before `rst_fast_n` is asserted again, `clk_qtr` rises twice three `clk_fast` cycles apart. The limit forbids that input. With the limit added to the model as assumptions (`tests/cases/reset_limit_assumptions.sv`, run reset_limit), the generator's assertions and the block's hold, provided the third reset counts when it is asserted at the release or at the other reset's assertion. Counted at the release only, as the sentence reads strictly, `quarter_spacing` still fails: `rst_qtr_n` released while the other two pins are high, and `rst_fast_n` and `rst_half_n` asserted together half a `clk_fast` cycle later, gives two `clk_qtr` edges three `clk_fast` cycles apart. That input stays allowed by the specification's wording. The probe is not part of `make ci` or `make signoff-eco`, and no simulation of the design was made for the limit.
 - The ECO holds the clock trunk by default (`ECO_HOLD_TRUNK := 2`), so that all nine trunk wires keep release 1.0's shapes; in run release_1_2b all nine were released with their wires unchanged. Release 1.1's ECO routed the trunk again with the touched nets, and eight of the nine trunk nets came back with the same wires. Run eco_1_1_held_full made release 1.1's ECO with the trunk held and gave it the whole sign-off and every own script: SIGNOFF PASS for `txeq_eco` with `record` passing, worst hold +8.4 ps, `nets_rerouted` 360, and release 1.0's insertion delays and skews (`runs/trunk_held.rst`). Holding the trunk needs the router's stored access points of the trunk's pins to be cleared, since the router writes through them as it leaves (`make eco-hold-trial` shows the abort on the lane in four minutes).
 - The first count decode of release 1.1, written by hand, failed equivalence and was replaced by the reference netlist's cone, the usual way to build a functional ECO. That decode was not kept, so its failure can't be shown. A decode written from the interface document alone is proven equal to the patched port's `framing_error`, with the handshake read at the pins (`make eco-decode-check`), so the specification and the RTL patch agree on when a packet counts.
 - The ECO's own net list sees no patch rectangles, so it can give fewer nets with changed wires than sign-off's `[frozen]` figure, which the goal uses (347 against 352 in run release_1_2b, 358 against 361 in run release_1_1).
