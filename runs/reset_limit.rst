@@ -74,3 +74,8 @@ Not run
 -------
 
 No simulation of the design was made for the limit. The probe is not part of ``make ci`` or ``make signoff-eco``, and it covers only the clock generator, the reset control and the handshake block, in function mode. The block check's own prove, cover and bad tasks were run again at this commit (``make eco-block-check eco-block-check-bad``) and passed.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 3421d3c, with an empty environment on all 15 threads, passed its 14 steps in 779 s, the block check and its bad block among them.

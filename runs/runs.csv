@@ -45,3 +45,4 @@ release_1_2a,690dc7a,txeq_eco,make signoff-eco THREADS=14 --record (ECO about 43
 release_1_2b,fbd3506,txeq_eco,make signoff-eco THREADS=14 SIGNOFF_ECO_FLAGS=--record (all 13 steps passed in 1892 s with the flow and the ECO up to date; SIGNOFF PASS 30) then sign-off --release -j 6 (SIGNOFF PASS 31; record 23 of 23),0.1479,,0.0094,,0,78337,,release_1_2b.rst
 ci_1aff900,1aff900,both,.ci/run on a clean clone with an empty environment on all 15 threads (14 of 14 steps passed in 947 s),,,,,,,,release_1_2b.rst
 reset_limit,041afc9,txeq_eco,probe of the handshake block check's model held to the reset limit by assumptions with the generator's assertions kept (no limit FAIL at step 38; 4 and 1 edges with the third reset counted at the release or the assertion PASS in 203 s and 369 s with all covers reached; 4 edges counted at the release only FAIL at step 70),,,,,,,,reset_limit.rst
+ci_3421d3c,3421d3c,both,.ci/run on a clean clone with an empty environment on all 15 threads (14 of 14 steps passed in 779 s),,,,,,,,reset_limit.rst
